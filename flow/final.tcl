@@ -2,9 +2,16 @@ source flow/libraries.tcl
 read_db $build_dir/5_2_detail_route.odb
 
 # FILL
-# Decaps first, then plain fillers in the gaps that remain. LVT, as the taps.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps first, then plain fillers in the gaps that remain. Each threshold
+# flavour has its own, since the filler must carry the implant of the cells
+# beside it (DPL-0050 with LVT fillers alone).
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 
 # SUPPLIES

@@ -7,17 +7,13 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-# Read back at each corner: extraction alone left the fast corner's hold
-# a few ps off sign-off's.
-proc read_extracted {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# The detailed-routed database's SPEF, written by flow/extract.tcl in a
+# session of its own, since extraction drops the router's patches from the
+# session that runs it. Read back at each corner: one read for both left the
+# fast corner's hold a few ps off sign-off's.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_2_detail_route.spef
 }
-read_extracted $build_dir/5_2_detail_route.spef
 set report_stage 5_3_route_repair_before
 source flow/report_corners.tcl
 
@@ -80,7 +76,13 @@ if {$markers} {
 write_db $build_dir/5_3_route_repair.odb
 
 # EXTRACTED WIRES AFTER REPAIR
-read_extracted $build_dir/5_3_route_repair.spef
+# The database is written, so extraction in this session can no longer
+# drop anything from it.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_route_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_route_repair.spef
+}
 set clock_report $build_dir/reports/5_3_route_repair.clock.rpt
 source flow/report_clocks.tcl
 set report_stage 5_3_route_repair

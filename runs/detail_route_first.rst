@@ -73,3 +73,10 @@ Before the next detailed route we will try, judged at global routing and on
 a routed region: padding of one site on each side at detailed placement
 (the stock flow has none on ASAP7), a lower placement density, and a larger
 M2 adjustment at global routing.
+
+That reading of the third pass was wrong. The router's first three passes
+(0 to 2) each rip up and reroute every net, and only from pass 3 on does it
+work on the regions around its markers, with marker costs, so a count that
+stays flat over passes 1 and 2 says little about convergence. The next run
+keeps the placement and lets the router go on past pass 3
+(``detail_route_second.rst``).
