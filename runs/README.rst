@@ -111,14 +111,44 @@ Each run's record is the file named in the last column.
      - global_route_overflow.rst
    * - Freeze candidate, detailed routing
      - 3e5ceb6
-     - detailed routing, in progress
+     - detailed routing, stopped in pass 3
      -
      -
      -
      -
-     - 31,089 after iteration 2
+     - 31,089 after pass 2
      -
      - detail_route_first.rst
+   * - Rebuild, detailed routing continued from pass 0 in a new session
+     - 3e5ceb6
+     - detailed routing, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     - 58,350 after pass 0
+     -
+     - detail_route_second.rst
+   * - Rebuild, detailed routing in one session, final, GDS
+     - 3e5ceb6
+     - GDS, routed after pass 14
+     - -75.9
+     -
+     - -2.4 (FF), -7.3 (FF, shift)
+     - 0
+     - 104 router markers, 2 DRC markers
+     - 15,805
+     - detail_route_second.rst
+   * - Whole sign-off run, both modes
+     - 3e5ceb6
+     - sign-off (SIGNOFF FAIL)
+     - -75.9
+     - -93.3
+     - -7.3 (FF, shift)
+     -
+     - 2 (M4.S.2)
+     - 15,805
+     - signoff_first_full.rst
    * - Cell padding trial
      - 3e5ceb6
      - global routing (before the tree)
@@ -171,4 +201,5 @@ Each run's record is the file named in the last column.
      - bench_mutants.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
-placement, drawn by ``make picture`` (``scripts/layout_picture.py``).
+placement, and ``layout_final.png`` the routed freeze candidate with fill,
+both drawn by ``make picture`` (``scripts/layout_picture.py``).

@@ -237,8 +237,10 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     # Signal wires exist from routing on.
-    foreach shape [odb::dbWire_getShapes $wire] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         lappend too_high "net [$net getName] on [$layer getName]"
         break

@@ -10,61 +10,71 @@ the results in two 64x256 SRAMs and writes them back on the register file's
 at 800 MHz on an L-shaped outline whose northeast quarter belongs to the FMA
 multiplier array, and it is placed 528 times on the chip.
 
-![Placed A0 design](runs/layout_placed.png)
+![Routed A0 design](runs/layout_final.png)
 
 ## Targets and results
 
 Figures come from the RTL of commit 3e5ceb6 run through the flow of commit
-9f8936c (clock tree and global routing as committed since); each row names
-its run, recorded under `runs/`.
-Nothing is signed off: the design has been taken through global routing, and
-detailed routing, the final database, GDS and the whole sign-off run are
-still to come. The freeze candidate at global routing has 120,966 cells (taps
-aside) and 15,805 um2 of standard-cell area.
+6ef8a33 (detailed routing stopped after pass 14), and from the whole
+sign-off run on that build (`signoff run signoff/tulear_sfu.toml --record`,
+recorded in `runs/signoff.csv` and `runs/signoff_first_full.rst`).
+
+Nothing is signed off. The whole sign-off run ends in SIGNOFF FAIL: 22
+checks pass, and routing, drc, lvs, slack, electrical and rtl fail. Each
+miss stands in `signoff/pending` with its figure. The routed freeze
+candidate has 120,966 cells (taps and fill aside) and 15,805 um2 of
+standard-cell area.
 
 | Target | Measured | Run | Status |
 | --- | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | WNS -3.2 ps, TNS -11.2 ps after global routing and its repair (placement and global-route estimates) | `runs/global_route_overflow.rst` | nearly met; routed and sign-off timing open |
-| Hold at SS and FF, 10 ps uncertainty | -1.1 ps at SS, -4.2 ps at FF after global routing (6,830 hold buffers) | `runs/sram_clock_lead.rst`, `runs/global_route_overflow.rst` | open |
-| Skew at port registers within 30 ps of the mean | 22.7 ps at SS, 22.4 ps at FF after global routing (placement estimates) | `runs/freeze_candidate_checks.rst` | met before detailed routing |
-| Scan shift 100 MHz on `tclk` | constrained in `constraints/tulear_sfu_shift.sdc`; shift hops repaired for hold in the flow; not timed by sign-off yet | early sign-off | open |
-| Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival; early sign-off's sdc, constrained and exceptions groups pass | CI `signoff_early` | constrained; slack open |
-| One single-source warp instruction every 8 cycles | 8.000 cycles per instruction (FMA in half the cycles); 8.000 with FMA in three cycles of four | bench `test=workload`, `test=fma75` | met |
-| FMA result to write-port pins in at most 3 cycles | exactly 3, asserted in every bench run; exactly 3 flops from every `fma_` input to its `wp_` output in the global-routed netlist | bench, `runs/freeze_candidate_checks.rst` | met |
-| Starting utilization 50% of the area left by macros and halos | 50.5% | `make check` | met |
-| SLVT at most 32% of cells | 13.0% after global routing | stage database | met |
-| Static IR drop at most 3% per rail | 1.03% on VDD, 1.05% on VSS on an earlier clock-tree database, estimated activity, M8 feeds every 21.6 um | `flow/ir_drop.tcl` trial, recorded in `doc/integration.rst` | met in the trial; sign-off figure open |
-| About 48,000 cells | 106,244 at synthesis (97,607 without buffers), 120,966 after global routing | `runs/first_synthesis.rst` | missed; see below |
-| Full scan, clock gating | 13,015 scan flops (SDFH) on 16 chains of 813 or 814 flops, 131 clock gates; every chain shifts in simulation of the global-routed netlist, and no control output is unknown after reset | `runs/freeze_candidate_checks.rst` | met; final netlist open |
-| Sign-off function groups (lock, design, bench, coverage, mutants) | pass; gate-level simulation of the synthesized netlist passes every run | CI `signoff_function`, `runs/freeze_candidate_checks.rst` | met |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | WNS -75.9 ps on 2 of 27,313 endpoints (lane 0, `arg_q4` to `c1_q5`) on extracted wires; -3.2 ps after global routing | sign-off `slack` | missed; no repair on the routed wires yet |
+| Hold at SS and FF, 10 ps uncertainty | -2.4 ps at FF in `func` (11 endpoints), -7.3 ps at FF in `shift` (57 endpoints) | sign-off `slack` | missed |
+| Skew at port registers within 5% of the period | 19.7 to 20.6 ps against 62.5 ps at every corner (sign-off `clocks`); 30.3 ps at SS by the own check, whose limit is 30 ps | sign-off `clocks`, `make check_targets` | met by sign-off; own check missed by 0.3 ps |
+| Scan shift 100 MHz on `tclk` | `shift` timed by sign-off: setup met, hold -7.3 ps at FF on scan inputs | sign-off `slack` | missed (hold) |
+| Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival; sign-off's `sdc`, `constrained` and `exceptions` pass | sign-off | met as constraints; slack as above |
+| One single-source warp instruction every 8 cycles | 8.000 cycles per instruction; 8.000 with FMA in three cycles of four | sign-off `goals`, bench `test=workload`, `test=fma75` | met |
+| FMA result to write-port pins in at most 3 cycles | exactly 3, asserted in every bench run; exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output in the routed database | bench, `make check_targets` | met |
+| Starting utilization 50% of the area left by macros and halos | 50.5% | `make check`, `make check_targets` | met |
+| SLVT at most 32% of cells | 13.0% (15,703 of 120,966) | `make check_targets` | met |
+| Static IR drop at most 3% per rail | 2.17% on VDD, 1.83% on VSS, fed at the M8 crossings every 21.6 um, 109.4 mW on `test=workload` | sign-off `ir`, `power` | met (SRAM powers are the specification's figures) |
+| About 48,000 cells | 106,234 at synthesis, 120,966 routed | sign-off `size` (passes at 1.5 times the planned cells) | missed; see below |
+| Full scan, clock gating | 13,015 scan flops (SDFH) on 16 chains of 813 or 814 flops, 131 clock gates; every chain shifts in simulation of the final netlist, and no control output is unknown after reset | `make own_check_faults` | met |
+| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence) | pass on the final netlist; `rtl` fails on a re-encoded state register (below) | sign-off | met but for `rtl` |
+| Routing, DRC, LVS | 104 router markers at the south edge; 2 DRC markers (M4.S.2) there; 20 shorts in LVS from the same markers | sign-off `routing`, `drc`, `lvs` | missed |
 
 ## Status
 
 Closed: the specification with its floorplan and clocking (`doc/`), the lane
 reference model with measured accuracy, both Murphi models (`make model`), the
 full RTL at its planned structure, the self-checking testbench (twelve runs,
-coverage and mutants pass), the constraints of both modes, the flow through
-global routing with no overflow on the L-shaped outline, held to its floorplan
-and scan targets by `scripts/check_floorplan.tcl`, and the project's own checks,
-each seen to fail on a bad input (`make own_check_faults`).
+coverage and mutants pass), the constraints of both modes, the flow from RTL
+to GDS on the L-shaped outline (global routing with no overflow, a database
+after each stage), the hand-off views (`make views`), the whole sign-off run
+in both modes with every miss listed, and the project's own checks on the
+final views, each seen to fail on a bad input (`make own_check_faults`).
 
 Open:
 
-- Detailed routing of the freeze candidate did not finish: its first pass
-  left 58,350 violations and the next two stayed near 30,000, spread over
-  M2 to M5 (`runs/detail_route_first.rst`). Cell padding, a lower placement
-  density and more M2 headroom at global routing are the next trials. The final
-  database, GDS, the hand-off views (`make views`) and the whole sign-off run
-  in both modes (`make signoff`) have therefore not been made, and there is
-  no signoff/pending list yet.
-- Timing after global routing misses by 3.2 ps of setup at SS and 4.2 ps of
-  hold at FF. `flow/route_repair.tcl` repairs on extracted wires after
-  detailed routing; it is written but not yet in the Makefile or run.
+- Detailed routing leaves 104 markers, all at the south edge between x = 77
+  and 101 um, where the return bus enters (`runs/detail_route_second.rst`).
+  The router was stopped after pass 14 for time, at 8 to 13 minutes a pass.
+  The routing, drc and lvs misses all come from that spot.
+- No repair has run on the routed wires. Setup misses by 75.9 ps on two lane
+  paths, hold by up to 7.3 ps, and 1,138 pins break the slew limit at SS.
+  `flow/route_repair.tcl` (repair on the extracted wires, then rerouting
+  the touched nets) is written but has not been run; a detailed route that
+  continues from routed wires stopped with DRT-1231 on this block, and the
+  repair's route is expected to meet the same error.
+- Synthesis re-encoded the lanes' `kind_q13` state register as one-hot, so
+  sign-off's `rtl` check cannot match 388 registers with the RTL. The next
+  synthesis must keep that register's encoding.
+- The own target check reads the port registers within 30.3 ps of the mean
+  at SS, against its own 30 ps limit (sign-off's clocks check, at 5% of the
+  period, passes with 19.7 ps).
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
   ceiling of the locked limits' comment. The size check passes it: 97,595
-  cells, buffers and ties aside, against at most 144,000 (`signoff run
-  --only size` on commit 3e5ceb6's synthesis). The four lanes' arithmetic
-  holds about 60,000 cells; SEGMENTS cannot move the count much
+  cells, buffers and ties aside, against at most 144,000. The four lanes'
+  arithmetic holds about 60,000 cells; SEGMENTS cannot move the count much
   (`runs/segments_and_mapping.rst`). A smaller design needs narrower lane
   arithmetic and accuracy bars agreed with it.
 - The collector SRAMs' write-mask pins are tied high by one tie cell that
@@ -94,7 +104,8 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `global_place`, `place` | the flow up to detailed placement, each stage saving a database in `build/tulear_sfu/` |
-| `make scan_stitch`, `cts`, `global_route`, `route`, `final`, `gds` | the stages after placement and the GDS; run through `global_route` |
+| `make scan_stitch`, `cts`, `global_route`, `route`, `final`, `gds` | the stages after placement and the GDS, each saving a database |
+| `make route_repair` | timing repair on the extracted wires of the routed database, then rerouting of the touched nets (not run yet, and not in the chain to `final`) |
 | `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
 | `make backend_checks` | scan shift and four-state simulations of the final netlist, target checks, IR drop |
 | `make own_check_faults` | each own check on the final views and on a bad input made from them, which it must fail |
