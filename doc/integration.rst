@@ -109,9 +109,14 @@ the grid there. On the clock-tree database, with the test inputs held still
 and an input activity of 0.2, ``flow/ir_drop.tcl`` read 47.3 mW and a drop of
 1.03% on VDD and 1.05% on VSS. The weakest region is the collector SRAM
 quarter, and about 40% of the worst drop is in the M7 straps between feed
-points, so M8 straps every 10.8 um would take the drop to about 0.8%. This is
-an estimate until the sign-off run measures it on the routed database with
-the workload's activity.
+points, so M8 straps every 10.8 um would take the drop to about 0.8%.
+
+The sign-off run on the routed database (``runs/signoff_first_full.rst``),
+with the activity of ``test=workload`` at the typical corner, reads
+109.4 mW and a drop of 2.17% on VDD (worst near the SRAM clock buffer at
+51.1, 40.8 um) and 1.83% on VSS (worst at collector macro 4). That is the
+figure to plan with. The macro powers are the specification's, since the
+SRAM views are typical-only models.
 
 Clock
 -----
