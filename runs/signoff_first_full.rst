@@ -120,3 +120,25 @@ so its good-database case fails; every other item passes::
 
    FAIL port registers at slow       within 30.3 ps of the mean insertion of 298.5 ps, limit 30 ps
    PASS port registers at fast       within 20.6 ps of the mean insertion of 170.5 ps, limit 30 ps
+
+The bad inputs of the target check, on the routed database (4 threads)::
+
+   ok check_targets fails on a rectangular outline (210 s)
+   ok check_targets fails with 40% of cells on SLVT masters (177 s)
+   FAIL check_targets fails with the wp_data[0] output register bypassed (226 s, ...)
+   ok check_targets fails with the wp_valid register's clock delayed (166 s)
+   ok check_targets fails on a chain with one flop bypassed (182 s)
+
+The bypass fault had moved a hold buffer of the scan path together with the
+register's functional loads, so its bad database broke chain 2 as well and
+the harness counted an unrelated failure. The fault now keeps every load
+that leads to an SI pin through buffers. Run by hand on the same database,
+it trips the FMA pass-through item alone (beside the port-register item
+that the good database fails too)::
+
+   FAIL FMA pass-through             542 fma_ inputs traced, 1 without exactly 3 flops to their wp_ output: {fma_data[0] to wp_data[0]: flops 2}
+
+The whole ``make own_check_faults`` has not been rerun after that fix. The
+routing-layer item's new wire reading has no bad input of its own yet, and
+the static drop script (``make ir_drop``) was not run on this build, since
+sign-off's ir check measured the drop.
