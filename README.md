@@ -51,7 +51,10 @@ coverage and mutants pass), the constraints of both modes, the flow from RTL
 to GDS on the L-shaped outline (global routing with no overflow, a database
 after each stage), the hand-off views (`make views`), the whole sign-off run
 in both modes with every miss listed, and the project's own checks on the
-final views, each seen to fail on a bad input (`make own_check_faults`).
+final views (`make own_check_faults`): the scan shift and four-state
+simulations pass, the target check misses only the port-register item (below),
+and each check fails on its bad inputs (the FMA bypass case after a fix to
+its fault, run by hand; `runs/signoff_first_full.rst`).
 
 Open:
 
