@@ -159,6 +159,16 @@ Each run's record is the file named in the last column.
      -
      -
      - placement_padding_trial.rst
+   * - Repair on the routed wires, first trial
+     - 3e5ceb6
+     - repair done, reroute stopped (DRT-1231)
+     - +2.9 (before reroute)
+     - 0.0
+     - +3.1 (before reroute)
+     -
+     -
+     -
+     - route_repair_first.rst
    * - Own checks on the freeze candidate
      - 3e5ceb6
      - global routing

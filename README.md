@@ -64,10 +64,10 @@ Open:
   The routing, drc and lvs misses all come from that spot.
 - No repair has run on the routed wires. Setup misses by 75.9 ps on two lane
   paths, hold by up to 7.3 ps, and 1,138 pins break the slew limit at SS.
-  `flow/route_repair.tcl` (repair on the extracted wires, then rerouting
-  the touched nets) is written but has not been run; a detailed route that
-  continues from routed wires stopped with DRT-1231 on this block, and the
-  repair's route is expected to meet the same error.
+  A first trial of `make route_repair` cleared both on the extracted wires
+  (4 cells resized, 65 hold buffers: +2.9 ps setup, +3.1 ps hold), but the
+  reroute of the 503 touched nets stopped with DRT-1231 in its first pass,
+  so no repaired database exists (`runs/route_repair_first.rst`).
 - Synthesis re-encoded the lanes' `kind_q13` state register as one-hot, so
   sign-off's `rtl` check cannot match 388 registers with the RTL. The next
   synthesis must keep that register's encoding.
@@ -108,7 +108,7 @@ Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `global_place`, `place` | the flow up to detailed placement, each stage saving a database in `build/tulear_sfu/` |
 | `make scan_stitch`, `cts`, `global_route`, `route`, `final`, `gds` | the stages after placement and the GDS, each saving a database |
-| `make route_repair` | timing repair on the extracted wires of the routed database, then rerouting of the touched nets (not run yet, and not in the chain to `final`) |
+| `make route_repair` | timing repair on the extracted wires of the routed database, then rerouting of the touched nets (its reroute stops with DRT-1231 so far; not in the chain to `final`) |
 | `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
 | `make backend_checks` | scan shift and four-state simulations of the final netlist, target checks, IR drop |
 | `make own_check_faults` | each own check on the final views and on a bad input made from them, which it must fail |
