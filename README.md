@@ -62,10 +62,11 @@ Open:
   and 101 um, where the return bus enters (`runs/detail_route_second.rst`).
   The router was stopped after pass 14 for time, at 8 to 13 minutes a pass.
   The routing, drc and lvs misses all come from that spot.
-- No repair has run on the routed wires. Setup misses by 75.9 ps on two lane
-  paths, hold by up to 7.3 ps, and 1,138 pins break the slew limit at SS.
-  A first trial of `make route_repair` cleared both on the extracted wires
-  (4 cells resized, 65 hold buffers: +2.9 ps setup, +3.1 ps hold), but the
+- The signed-off database has no repair on its routed wires. Setup misses by
+  75.9 ps on two lane paths, hold by up to 7.3 ps, and 1,138 pins break the
+  slew limit at SS. A first trial of `make route_repair` cleared setup and
+  func hold on the extracted wires (4 cells resized, 65 hold buffers: +2.9 ps
+  setup, +3.1 ps hold; slew was not repaired in it), but the
   reroute of the 503 touched nets stopped with DRT-1231 in its first pass,
   so no repaired database exists (`runs/route_repair_first.rst`).
 - Synthesis re-encoded the lanes' `kind_q13` state register as one-hot, so
