@@ -19,10 +19,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # SYNTHESIS
 # Map at the slow corner, LVT first so that flops and clock buffers are LVT.
 # The stock adder map and Yosys's own ABC pass give logic too slow for 1.25 ns.
+# -nofsm keeps the RTL's state encodings, so that sign-off can match every
+# register (the FSM pass had made the lanes' kind_q13 one-hot).
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SKIP_REPORT_METRICS = 1
 
