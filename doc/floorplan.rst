@@ -155,6 +155,12 @@ Two partial blockages hold the cell density to 30% for the B0 change: one of
 dispatch pins, west of the collectors' north row), and one of 30 x 16 um at
 the north mouth of the result macros' channel, beside the assembly rows.
 
+A third holds the strip from x = 66 to 114 um, below y = 24 um, to 40%
+during global placement only. The return bus's pins enter there, east of the
+collector macros, and the cells placed under them carried 300 to 375
+signal pins in every 16 um2, against 200 to 300 further east. The first
+detailed route left all of its last markers in that strip.
+
 Pins
 ----
 

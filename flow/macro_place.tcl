@@ -67,6 +67,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 create_blockage -region {16.2 120.0 34.2 136.0} -max_density 30
 create_blockage -region {196.0 72.0 226.0 88.0} -max_density 30
 
+# ROUTING ROOM AT THE SOUTH EDGE
+# The return bus's pins crowd the cells east of the collector macros, where
+# the first route left its last markers. The strip is held to 40% during
+# global placement.
+create_blockage -region {66.0 1.08 114.0 24.0} -max_density 40
+
 # MACRO LEGALITY
 source flow/check_macros.tcl
 
