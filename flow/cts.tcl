@@ -289,6 +289,14 @@ source flow/report_clocks.tcl
 set report_stage 4_2_cts_before_repair
 source flow/report_corners.tcl
 
+# SCAN PATHS
+# The functional SDC holds scan_en at 0, which leaves every path into an SI
+# pin untimed. The case is lifted for repair, so that those paths get their
+# hold buffers under clk. scan_en itself stays untimed here: it is static in
+# func, and shift mode gives it 3 ns of a 10 ns cycle.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # SETUP, THEN HOLD
 # Setup is repaired at the slow corner and hold at both. The hold margin
 # covers the gap between placement estimates and extracted wires.

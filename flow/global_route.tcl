@@ -19,8 +19,21 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
 # REPAIR ON ROUTED WIRES
+# The case on scan_en is lifted, as for the tree's repair, so that the scan
+# enable's nets are repaired too. The slew margin allows for the extracted
+# wires.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# INPUT HOLD MARGIN
+# Shift mode times every input from tclk's edge, which the flow does not
+# see: the first sign-off found inputs up to 7.3 ps short of hold at FF
+# there, about 13 ps below the same path under clk. Inputs are repaired to 15 ps
+# beyond their functional hold.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min -15 [all_inputs -no_clocks]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair_design.rpt
