@@ -17,7 +17,7 @@ $(eval $(call stage,4_1_scan_stitch,3_2_detail_place.odb,scan_stitch))
 $(eval $(call stage,4_2_cts,4_1_scan_stitch.odb,cts,$(BACKEND_COMMON)))
 $(eval $(call stage,5_1_global_route,4_2_cts.odb,global_route,$(BACKEND_COMMON)))
 $(eval $(call stage,5_2_detail_route,5_1_global_route.odb,detail_route))
-$(eval $(call stage,5_3_route_repair,5_2_detail_route.odb,route_repair,$(BACKEND_COMMON) $(BUILD_DIR)/5_2_detail_route.spef))
+$(eval $(call stage,5_3_route_repair_placed,5_2_detail_route.odb,route_repair,$(BACKEND_COMMON) $(BUILD_DIR)/5_2_detail_route.spef))
 $(eval $(call stage,6_final,5_2_detail_route.odb,final,flow/check_supply.tcl))
 
 # The routed database's wires for the repair after detailed routing,
@@ -26,7 +26,30 @@ $(BUILD_DIR)/5_2_detail_route.spef: $(BUILD_DIR)/5_2_detail_route.odb flow/extra
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD_DIR)/logs/5_2_extract.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/5_2_extract.log; exit 1; }
 
-$(BUILD_DIR)/5_3_route_repair.stamp: $(BUILD_DIR)/5_2_detail_route.spef
+$(BUILD_DIR)/5_3_route_repair_placed.stamp: $(BUILD_DIR)/5_2_detail_route.spef
+
+# The repaired placement is routed in one session, and again in a new one
+# for as long as the router stops with DRT-1231: each session's log names
+# the pins, whose nets the next session routes again too. A stop for any
+# other reason, or a ninth session, fails the stage.
+REROUTE_TRIES := 8
+$(BUILD_DIR)/5_3_route_repair.stamp: $(BUILD_DIR)/5_3_route_repair_placed.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_3_route_repair_placed.odb flow/route_repair_route.tcl $(FLOW_COMMON) $(BACKEND_COMMON))
+
+$(BUILD_DIR)/5_3_route_repair.odb: $(BUILD_DIR)/5_3_route_repair.stamp | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	start=$$SECONDS; pins=$(BUILD_DIR)/5_3_reroute_pins.txt; : > $$pins; \
+	for try in $$(seq $(REROUTE_TRIES)); do \
+	  log=$(BUILD_DIR)/logs/5_3_route_repair_route_$$try.log; \
+	  if REROUTE_PINS=$$pins $(OPENROAD) flow/route_repair_route.tcl > $$log 2>&1; then \
+	    echo "5_3_route_repair: $$((SECONDS - start)) s in $$try sessions" | tee -a $(BUILD_DIR)/logs/stage_times.txt; \
+	    exit 0; \
+	  fi; \
+	  named=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$named" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "session $$try: DRT-1231 on $$named"; \
+	  echo "$$named" >> $$pins; \
+	done; \
+	echo "still DRT-1231 after $(REROUTE_TRIES) sessions"; exit 1
 
 # The scan chain table is written with the stitched database.
 $(BUILD_DIR)/scan_chains.tsv: $(BUILD_DIR)/4_1_scan_stitch.odb ;

@@ -6,6 +6,21 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# SCAN PATHS
+# As in the tree's and global routing's stages: the case on scan_en is lifted
+# for the repairs, so that the scan enable's nets are repaired and the paths
+# into SI pins are timed under clk.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# INPUT HOLD MARGIN
+# Shift mode times every input from tclk's edge, which the flow does not
+# see: the first sign-off found inputs up to 7.3 ps short of hold at FF
+# there, about 13 ps below the same path under clk. Inputs are repaired to 15 ps
+# beyond their functional hold.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min -15 [all_inputs -no_clocks]
+
 # EXTRACTED WIRES
 # The detailed-routed database's SPEF, written by flow/extract.tcl in a
 # session of its own, since extraction drops the router's patches from the
@@ -36,11 +51,14 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# Slew and capacitance first, then setup at SS, then hold at both corners
+# with the platform's hold buffers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 2
@@ -48,7 +66,7 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -57,33 +75,12 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    lappend touched $name
   }
 }
-puts "Nets routed again after repair: $touched"
+puts "Nets routed again after repair: [llength $touched]"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_3_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-puts "Router violations after repair: $markers"
-if {$markers} {
-  write_db $build_dir/5_3_route_repair_failed.odb
-  error "detailed route after repair leaves $markers violations"
-}
-
-write_db $build_dir/5_3_route_repair.odb
-
-# EXTRACTED WIRES AFTER REPAIR
-# The database is written, so extraction in this session can no longer
-# drop anything from it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_route_repair.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_route_repair.spef
-}
-set clock_report $build_dir/reports/5_3_route_repair.clock.rpt
-source flow/report_clocks.tcl
-set report_stage 5_3_route_repair
-source flow/report_corners.tcl
+# The repaired placement with its guides; flow/route_repair_route.tcl routes
+# it, in as many sessions as DRT-1231 asks for.
+write_db $build_dir/5_3_route_repair_placed.odb

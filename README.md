@@ -68,10 +68,16 @@ Open:
   func hold on the extracted wires (4 cells resized, 65 hold buffers: +2.9 ps
   setup, +3.1 ps hold; slew was not repaired in it), but the
   reroute of the 503 touched nets stopped with DRT-1231 in its first pass,
-  so no repaired database exists (`runs/route_repair_first.rst`).
+  so no repaired database exists (`runs/route_repair_first.rst`). A second
+  trial, which also repaired slew and routed in sessions of its own, needed
+  35 GB by 30% of its first pass, at 21,196 violations, and was stopped
+  (`runs/route_repair_second.rst`). The flow now repairs slew with a margin,
+  the scan enable's nets and the paths into SI pins before detailed routing
+  instead.
 - Synthesis re-encoded the lanes' `kind_q13` state register as one-hot, so
-  sign-off's `rtl` check cannot match 388 registers with the RTL. The next
-  synthesis must keep that register's encoding.
+  sign-off's `rtl` check cannot match 388 registers with the RTL. Synthesis
+  now runs with `-nofsm`, which keeps it at 2 bits; the figures above come
+  from before that change.
 - The own target check reads the port registers within 30.3 ps of the mean
   at SS, against its own 30 ps limit (sign-off's clocks check, at 5% of the
   period, passes with 19.7 ps).
@@ -109,7 +115,7 @@ Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `global_place`, `place` | the flow up to detailed placement, each stage saving a database in `build/tulear_sfu/` |
 | `make scan_stitch`, `cts`, `global_route`, `route`, `final`, `gds` | the stages after placement and the GDS, each saving a database |
-| `make route_repair` | timing repair on the extracted wires of the routed database, then rerouting of the touched nets (its reroute stops with DRT-1231 so far; not in the chain to `final`) |
+| `make route_repair` | timing repair on the extracted wires of the routed database, then rerouting of the touched nets in sessions of their own (no run has finished; not in the chain to `final`) |
 | `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
 | `make backend_checks` | scan shift and four-state simulations of the final netlist, target checks, IR drop |
 | `make own_check_faults` | each own check on the final views and on a bad input made from them, which it must fail |
