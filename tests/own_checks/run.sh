@@ -106,6 +106,10 @@ if [[ " $checks " == *" check_targets "* ]]; then
     '^FAIL port registers at slow +within [0-9.]+ ps' 'port registers at (slow|fast)' \
     scripts/check_targets "$faults/port_clock"
 
+  database_fault high_wire wire_above_m7.tcl
+  bad "check_targets fails with a signal wire on M8" "$faults/high_wire/check.log" \
+    '^FAIL routing layers .*on M8' 'routing layers' scripts/check_targets "$faults/high_wire"
+
   database_fault chain_bypass break_scan_chain.tcl
   bad "check_targets fails on a chain with one flop bypassed" "$faults/chain_bypass/check.log" \
     '^FAIL scan chains .*fans out to 2 stops' 'scan chains' scripts/check_targets "$faults/chain_bypass"
