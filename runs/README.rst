@@ -169,6 +169,16 @@ Each run's record is the file named in the last column.
      -
      -
      - route_repair_first.rst
+   * - Repair on the routed wires, second trial
+     - 3e5ceb6
+     - repair done, reroute stopped in pass 0 (memory)
+     -
+     -
+     - +3.1 (before reroute)
+     -
+     - 21,196 at 30% of pass 0
+     -
+     - route_repair_second.rst
    * - Own checks on the freeze candidate
      - 3e5ceb6
      - global routing
