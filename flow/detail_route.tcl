@@ -14,10 +14,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # working folder), so that a run stopped for time leaves its last pass. Only
 # the newest two are kept.
 # PASSES
-# The router converges slowly below about 100 markers on this block (8 to 10
-# minutes a pass from pass 13 on), so the stage stops after a fixed pass and
-# hands its markers to sign-off's routing check rather than running on.
-set end_iteration 14
+# The router converges slowly here once a few windows hold each pass (16 to
+# 21 minutes a pass from pass 11 on, about 150 markers fewer each), so the
+# stage stops after a fixed pass and hands its markers to sign-off's
+# routing check rather than running on.
+set end_iteration 12
 
 set snapshot_dir [file normalize $build_dir/drt_snapshots]
 file delete -force $snapshot_dir
