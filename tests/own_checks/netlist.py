@@ -19,7 +19,7 @@ class Netlist:
                     self.loads.setdefault(net, []).append((match.group(2), pin))
 
     def reconnect(self, inst, pin, net):
-        start = self.text.index(f' {inst} (')
+        start = re.search(r'\s' + re.escape(inst) + r'\s*\(', self.text).start()
         end = self.text.index(');', start)
         old = self.insts[inst][1][pin]
         block = self.text[start:end].replace(f'.{pin}({old}', f'.{pin}({net}', 1)
