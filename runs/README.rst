@@ -149,6 +149,26 @@ Each run's record is the file named in the last column.
      - 2 (M4.S.2)
      - 15,805
      - signoff_first_full.rst
+   * - Rebuild with the RTL's own encodings, south strip blockage, pre-route scan and slew repair
+     - 3e5ceb6 (-nofsm)
+     - GDS, routed after pass 12
+     - -5.9 at global routing
+     - -55.4 at global routing
+     - +1.8 (FF, with margins)
+     - 0 after 21 extra iterations
+     - 529 router markers
+     - 16,112
+     - rebuild_own_encodings.rst
+   * - Whole sign-off run of the rebuild, both modes
+     - 3e5ceb6 (-nofsm)
+     - sign-off (SIGNOFF FAIL)
+     - -87.7
+     -
+     - -4.6 (FF, both modes)
+     -
+     - 15 (99 of 494 windows)
+     - 16,112
+     - signoff_second_full.rst
    * - Cell padding trial
      - 3e5ceb6
      - global routing (before the tree)

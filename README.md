@@ -14,33 +14,37 @@ multiplier array, and it is placed 528 times on the chip.
 
 ## Targets and results
 
-Figures come from the RTL of commit 3e5ceb6 run through the flow of commit
-6ef8a33 (detailed routing stopped after pass 14), and from the whole
-sign-off run on that build (`signoff run signoff/tulear_sfu.toml --record`,
-recorded in `runs/signoff.csv` and `runs/signoff_first_full.rst`).
+Figures come from the RTL of commit 3e5ceb6, synthesized with `-nofsm` and
+run through the flow of commit 68d0c06 (detailed routing ended after pass
+12), and from the whole sign-off run on that build (`signoff run
+signoff/tulear_sfu.toml --record`, recorded in `runs/signoff.csv` and
+`runs/signoff_second_full.rst`; the build is described in
+`runs/rebuild_own_encodings.rst`).
 
-Nothing is signed off. The whole sign-off run ends in SIGNOFF FAIL: 22
-checks pass, and routing, drc, lvs, slack, electrical and rtl fail. Each
-miss stands in `signoff/pending` with its figure. The routed freeze
-candidate has 120,966 cells (taps and fill aside) and 15,805 um2 of
+Nothing is signed off. The whole sign-off run ends in SIGNOFF FAIL: 21
+checks pass; routing, drc, lvs, slack and electrical miss, and clocks
+misses on clock slew. rtl failed only on the first run's pending row, now
+removed. Each miss stands in `signoff/pending` with its figure. The routed
+freeze candidate has 122,518 cells (taps and fill aside) and 16,112 um2 of
 standard-cell area.
 
 | Target | Measured | Run | Status |
 | --- | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | WNS -75.9 ps on 2 of 27,313 endpoints (lane 0, `arg_q4` to `c1_q5`) on extracted wires; -3.2 ps after global routing | sign-off `slack` | missed; no repair on the routed wires yet |
-| Hold at SS and FF, 10 ps uncertainty | -2.4 ps at FF in `func` (11 endpoints), -7.3 ps at FF in `shift` (57 endpoints) | sign-off `slack` | missed |
-| Skew at port registers within 5% of the period | 19.7 to 20.6 ps against 62.5 ps at every corner (sign-off `clocks`); 30.3 ps at SS by the own check, whose limit is 30 ps | sign-off `clocks`, `make check_targets` | met by sign-off; own check missed by 0.3 ps |
-| Scan shift 100 MHz on `tclk` | `shift` timed by sign-off: setup met, hold -7.3 ps at FF on scan inputs | sign-off `slack` | missed (hold) |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | WNS -87.7 ps on 9 of 27,305 endpoints (lane 3, `arg_q4` to `c0_q5`) on extracted wires; -5.9 ps after global routing | sign-off `slack` | missed; no repair on the routed wires |
+| Hold at SS and FF, 10 ps uncertainty | -4.6 ps at FF in `func` and `shift` (19 endpoints, QN to SI between collectors) | sign-off `slack` | missed |
+| Skew at port registers within 5% of the period | 23.6 to 24.5 ps against 62.5 ps at every corner (sign-off `clocks`); 34.3 ps at SS by the own check, whose limit is 30 ps | sign-off `clocks`, `make check_targets` | met by sign-off; own check missed |
+| Clock slew (sign-off's 60 ps at TT) | 222 ps on 8 clock pins of one leaf net, whose global route detours | sign-off `clocks` | missed |
+| Scan shift 100 MHz on `tclk` | `shift` timed by sign-off: setup met, hold -4.6 ps at FF on the same scan paths as in `func` | sign-off `slack` | missed (hold) |
 | Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival; sign-off's `sdc`, `constrained` and `exceptions` pass | sign-off | met as constraints; slack as above |
 | One single-source warp instruction every 8 cycles | 8.000 cycles per instruction; 8.000 with FMA in three cycles of four | sign-off `goals`, bench `test=workload`, `test=fma75` | met |
 | FMA result to write-port pins in at most 3 cycles | exactly 3, asserted in every bench run; exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output in the routed database | bench, `make check_targets` | met |
-| Starting utilization 50% of the area left by macros and halos | 50.5% | `make check`, `make check_targets` | met |
-| SLVT at most 32% of cells | 13.0% (15,703 of 120,966) | `make check_targets` | met |
-| Static IR drop at most 3% per rail | 2.17% on VDD, 1.83% on VSS, fed at the M8 crossings every 21.6 um, 109.4 mW on `test=workload` | sign-off `ir`, `power` | met (SRAM powers are the specification's figures) |
-| About 48,000 cells | 106,234 at synthesis, 120,966 routed | sign-off `size` (passes at 1.5 times the planned cells) | missed; see below |
-| Full scan, clock gating | 13,015 scan flops (SDFH) on 16 chains of 813 or 814 flops, 131 clock gates; every chain shifts in simulation of the final netlist, and no control output is unknown after reset | `make own_check_faults` | met |
-| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence) | pass on the final netlist; `rtl` fails on a re-encoded state register (below) | sign-off | met but for `rtl` |
-| Routing, DRC, LVS | 104 router markers at the south edge; 2 DRC markers (M4.S.2) there; 20 shorts in LVS from the same markers | sign-off `routing`, `drc`, `lvs` | missed |
+| Starting utilization 50% of the area left by macros and halos | 50.4% | `make check`, `make check_targets` | met |
+| SLVT at most 32% of cells | 12.9% (15,757 of 122,518) | `make check_targets` | met |
+| Static IR drop at most 3% per rail | 2.04% on VDD, 1.82% on VSS, fed at the M8 crossings every 21.6 um, 110.2 mW on `test=workload` | sign-off `ir`, `power` | met (SRAM powers are the specification's figures) |
+| About 48,000 cells | 105,994 at synthesis (sign-off's count), 122,518 routed | sign-off `size` (passes at 1.5 times the planned cells) | missed; see below |
+| Full scan, clock gating | 13,011 scan flops (SDFH) on 16 chains of 813 or 814 flops, 131 clock gates; every chain shifts in simulation of the final netlist, and no control output is unknown after reset | `make own_check_faults` | met |
+| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | sign-off | met |
+| Routing, DRC, LVS | 529 router markers, most at x = 110 to 140 um near the south edge; 15 DRC markers among them; 53 shorts in LVS from the same markers | sign-off `routing`, `drc`, `lvs` | missed |
 
 ## Status
 
@@ -53,36 +57,35 @@ after each stage), the hand-off views (`make views`), the whole sign-off run
 in both modes with every miss listed, and the project's own checks on the
 final views (`make own_check_faults`): the scan shift and four-state
 simulations pass, the target check misses only the port-register item (below),
-and each check fails on its bad inputs (the FMA bypass case after a fix to
-its fault, run by hand; `runs/signoff_first_full.rst`).
+and each check fails on its bad inputs (`runs/signoff_second_full.rst`).
+Synthesis keeps the RTL's state encodings, and sign-off's `rtl` check
+matches every register.
 
 Open:
 
-- Detailed routing leaves 104 markers, all at the south edge between x = 77
-  and 101 um, where the return bus enters (`runs/detail_route_second.rst`).
-  The router was stopped after pass 14 for time, at 8 to 13 minutes a pass.
-  The routing, drc and lvs misses all come from that spot.
-- The signed-off database has no repair on its routed wires. Setup misses by
-  75.9 ps on two lane paths, hold by up to 7.3 ps, and 1,138 pins break the
-  slew limit at SS. A first trial of `make route_repair` cleared setup and
-  func hold on the extracted wires (4 cells resized, 65 hold buffers: +2.9 ps
-  setup, +3.1 ps hold; slew was not repaired in it), but the
-  reroute of the 503 touched nets stopped with DRT-1231 in its first pass,
-  so no repaired database exists (`runs/route_repair_first.rst`). A second
-  trial, which also repaired slew and routed in sessions of its own, needed
-  35 GB by 30% of its first pass, at 21,196 violations, and was stopped
-  (`runs/route_repair_second.rst`). The flow now repairs slew with a margin,
-  the scan enable's nets and the paths into SI pins before detailed routing
-  instead.
-- Synthesis re-encoded the lanes' `kind_q13` state register as one-hot, so
-  sign-off's `rtl` check cannot match 388 registers with the RTL. Synthesis
-  now runs with `-nofsm`, which keeps it at 2 bits; the figures above come
-  from before that change.
-- The own target check reads the port registers within 30.3 ps of the mean
+- Detailed routing leaves 529 markers after pass 12, where it now ends for
+  time (16 to 21 minutes a pass at the end). Most lie at x = 110 to 140 um
+  near the south edge, just east of the strip that the placement blockage
+  thinned out, where the first build's 104 markers were; the routing, drc
+  and lvs misses all come from them. The blockage moved the congestion
+  rather than removing it, and the rebuild's pre-route repairs (about 2,500
+  buffers) made routing slower (`runs/rebuild_own_encodings.rst`).
+- One clock leaf net (five lane 0 `scale_q8` flops) has a global route that
+  detours about 30 um, so its pins see 222 ps of clock slew at TT against
+  sign-off's 60 ps.
+- The database has no repair on its routed wires. Setup misses by 87.7 ps
+  on nine lane paths, hold by 4.6 ps on 19 scan paths in both modes, and 296
+  pins break the slew limit at SS (1,138 before the flow's pre-route slew
+  and scan repairs). Two trials of `make route_repair` repaired the timing
+  on extracted wires, but neither reroute finished: the first stopped with
+  DRT-1231, the second needed 35 GB by 30% of its first pass, at 21,196
+  violations, and was stopped (`runs/route_repair_first.rst`,
+  `runs/route_repair_second.rst`).
+- The own target check reads the port registers within 34.3 ps of the mean
   at SS, against its own 30 ps limit (sign-off's clocks check, at 5% of the
-  period, passes with 19.7 ps).
+  period, passes with 23.6 ps).
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
-  ceiling of the locked limits' comment. The size check passes it: 97,595
+  ceiling of the locked limits' comment. The size check passes it: 97,382
   cells, buffers and ties aside, against at most 144,000. The four lanes'
   arithmetic holds about 60,000 cells; SEGMENTS cannot move the count much
   (`runs/segments_and_mapping.rst`). A smaller design needs narrower lane
@@ -94,6 +97,8 @@ Open:
 - Four mutants survive, under the bars: three in logic that no A0 input
   reaches, and one that shifts the credit rotation without starving a bank,
   which the interface allows (`runs/bench_mutants.rst`).
+- `make ir_drop` (the own IR script) was not run on this build; sign-off's
+  `ir` check was.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
