@@ -84,5 +84,10 @@ The target check misses one item::
 The scan bypass fault first stopped with a ValueError in the project's own
 netlist reader, which looked for an escaped instance name followed by one
 space where the netlist has two; after the fix the scan part was run again
-on its own and passed both cases. ``make ir_drop`` was not run on this
-build.
+on its own and passed both cases.
+
+The own static drop script (``flow/ir_drop.tcl``, 4 threads, 5 min 26 s)
+read 7.26 mV (1.04%) on VDD and 6.98 mV (1.00%) on VSS at 55.4 mW. It
+takes the tool's default activity, which gives half the power of the
+workload that sign-off's ``ir`` check uses (110.2 mW, 2.04% and 1.82%), so
+sign-off's figures are the ones quoted.

@@ -97,8 +97,9 @@ Open:
 - Four mutants survive, under the bars: three in logic that no A0 input
   reaches, and one that shifts the credit rotation without starving a bank,
   which the interface allows (`runs/bench_mutants.rst`).
-- `make ir_drop` (the own IR script) was not run on this build; sign-off's
-  `ir` check was.
+- The own IR script (`make ir_drop`) reads 1.04% on VDD at 55.4 mW, since
+  it takes the tool's default activity; sign-off's `ir` check, on the
+  workload's 110.2 mW, reads 2.04% and is the figure quoted.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
