@@ -46,9 +46,13 @@ if {$stronger ne $mux_master && [[ord::get_db] findMaster $stronger] ne "NULL"} 
 puts "Clock root: [$mux getName] ([[$mux getMaster] getName])"
 
 # TREE
+# Leaf clusters are held to 35 um across. With the builder's default of
+# 50 um, build r6 left one lane 3 leaf whose BUFx12f drove 11 flops spread
+# over 27 by 49 um on 84 um of wire, at 62.3 ps of clock slew at TT against
+# sign-off's 60.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 35 -repair_clock_nets
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the registers' mean arrival, which exists only now.

@@ -53,7 +53,7 @@ foreach net [sta::find_all_clk_nets] {
     incr trunk_nets
   }
 }
-puts "Clock trunk nets at twice the width and spacing: $trunk_nets"
+puts "Clock trunk nets at twice the spacing: $trunk_nets"
 
 # GLOBAL ROUTE
 # global_route stops with an error on any overflow that it cannot clear.
@@ -84,9 +84,27 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 # sign-off at the last build.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 30 -repair_tns 100
+
+# SRAM INPUT HOLD MARGIN
+# An SRAM's clock wire is routed later and longer than its estimate, so its
+# input paths lose more hold than the registers' between here and sign-off:
+# build r6 held +6.2 ps at FF here and missed by 2.8 ps after routing on 13
+# paths into result macro 1's wd_in. For this repair only, the SRAMs' clock
+# pins carry 20 ps of hold uncertainty (the constraints' 10 and 10 more),
+# on top of the 10 ps margin. The SDCs and sign-off keep 10.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "lib_pin_name =~ *clk"]
+if {[llength $sram_clock_pins] != 18} {
+  error "expected the 18 clock pins of the 10 SRAMs, found [llength $sram_clock_pins]"
+}
+set_clock_uncertainty -hold 20 $sram_clock_pins
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use $dont_use_cells
+
+# Hold buffers (HB1xp67 to HB4xp67) are weak and can stand at the head of
+# a long wire: build r6 left 9 pins over 320 ps at SS, the worst an output
+# buffer's input. Slew is repaired once more after them.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair_timing.rpt
