@@ -343,9 +343,13 @@ when the ECO is built.
        class eligibility is now
      - picker
      - 10
+   * - The candidate's 8 live bits, registered with its counts, and the
+       sequencer's copy loaded at the pick
+     - picker, sequencer
+     - 16
    * - Total
      -
-     - 361
+     - 377
 
 The picker keeps its one-cycle loop because the B0 candidate check is computed
 a cycle ahead from flops, as the class eligibility is in A0. In B0 only the
@@ -355,6 +359,12 @@ because a shorter window completes its halves earlier than the class's write
 cycles, and the booking must name the real cycle. Because the picker books
 every half-row's store write, short windows never complete half-rows faster
 than the store takes them.
+
+The sequencer reads the live bits of the picked operation from its own
+register, loaded at the pick from the picker's registered copy, and never
+through the collector mask multiplexer. A ready collector keeps its fields
+until it is picked and its last read is over, so the copy equals the
+collector's bits.
 
 The candidate's counts are registered from the collector that was first in
 round-robin order in the cycle before, so a collector that becomes ready while

@@ -99,8 +99,9 @@ $(B0_DIR)/1_synth.v: $(B0_DIR)/rtl.stamp flow/config.mk
 # nets of equal function. The cone is mapped by Yosys, and the database
 # edits are written as Tcl and applied with the A0 cells locked. Mapped
 # gates go onto freed A0 cells of the same function where one is near
-# (B0_ECO_REUSE=0 makes every gate a new cell). B0_ECO_ROUTE=0 leaves out
-# the incremental global route.
+# (B0_ECO_REUSE=0 makes every gate a new cell), and the new logic is then
+# sized and buffered with the rest of A0 dont_touch. B0_ECO_ROUTE=0 leaves
+# out the incremental global route.
 B0_A0_ODB ?= $(BUILD_DIR)/6_final.odb
 B0_ECO_DIR := $(B0_DIR)/eco
 B0_ECO_LIMIT := 400

@@ -8,6 +8,10 @@ source flow/read_constraints.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# The tree's wires are estimated on M5, as in the clock tree stage, so that
+# the A0 paths read as they did there.
+set_wire_rc -clock -layer M5
+
 # FILL
 # The routed A0 database carries fillers and decaps, which leave no room
 # for new cells. They come back with the final views.
@@ -93,19 +97,127 @@ puts "Nets left without pins and removed: $emptied"
 global_connect
 
 # LEGALIZATION
-# Every A0 cell is LOCKED while the placer runs, so only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Every A0 cell on its own master is LOCKED while the placer runs, so only
+# new cells and resized freed cells move.
+proc legalize_new_cells {} {
+  global block cells_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalize_new_cells
+
+# TIMING OF THE NEW LOGIC
+# The cone is mapped for area, so its gates are the smallest of their kind
+# and some drive twenty loads or more. The resizer may buffer the nets that
+# the patch created and the scan nets that it joined anew, and size the new
+# cells and the freed cells that took a new gate. Every other net is
+# dont_touch, and so is every A0 cell without a pin on those nets, because
+# a dont_touch load stops the resizer from buffering its net (RSZ-3006).
+# A0 cells on those nets go back to their own masters after the repair.
+proc touchable {net} {
+  global pins_before
+  set name [$net getName]
+  if {[string match b0_eco_* $name]} {
+    return 1
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] eq [net_pins $net]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held {}
+set reused {}
+set open_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {![touchable $net]} {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[$iterm isOutputSignal] && [string match b0_eco_* [$net getName]]} {
+      dict set reused $name 1
+    } else {
+      dict set open_cells $name [[$inst getMaster] getName]
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && ![dict exists $reused $name]
+      && ![dict exists $open_cells $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
 }
-check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The case on scan_en is lifted as in the flow's own repair, so that the
+# scan paths that the patch joined get their hold buffers. A removed
+# register's bridge joined two flops of different leaves with no buffer
+# between them (-2.8 ps at FF in a trial on the clock tree database).
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+
+# Pin swaps and clones would move pins on A0 nets, which are dont_touch.
+repair_timing -setup -setup_margin 60 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 10
+set_dont_use $dont_use_cells
+set_case_analysis 0 [get_ports scan_en]
+
+set restored 0
+dict for {name master} $open_cells {
+  if {[dict exists $reused $name]} continue
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "A0 cells back on their own masters after the repair: $restored"
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Freed cells that the resizer made larger may move, and are counted.
+set resized 0
+foreach name [dict keys $reused] {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
+    incr resized
+  }
+}
+puts "Freed cells with a new gate resized: $resized of [dict size $reused]"
+legalize_new_cells
 
 # FIGURES
 set added 0

@@ -100,6 +100,7 @@ def edits_step(input_path, work, reuse):
     # output is still read by logic is an error, because bridging would
     # feed that logic the previous flop.
     used_nets = {resolve(net) for _, _, pins in new_cells for net in pins.values()}
+    used_nets |= set(rewired.values())
     functional = set(net for net in used_nets if not net.startswith(NAME_PREFIX))
     scan = set()
     for inst, (master, pins) in instances.items():
@@ -159,15 +160,50 @@ def edits_step(input_path, work, reuse):
                 continue
             dead.append(inst)
 
+    # BUFFERED COPIES
+    # The cone names the first A0 net of each function, which is often the
+    # root of a buffer tree (the reset register's own output took 100 new
+    # loads in one trial). Every live copy of the net behind buffers alone
+    # is collected here, and each new cell is joined to the copy whose
+    # driver is nearest to it.
+    def buffer_copies(net):
+        root = net
+        for _ in range(64):
+            source = driver.get(root)
+            if source is None or not instances[source[0]][0].startswith("BUF"):
+                break
+            root = instances[source[0]][1]["A"]
+        found = []
+        stack = [root]
+        while stack:
+            current = stack.pop()
+            if current not in live or current in found:
+                continue
+            found.append(current)
+            for inst, pin in loads.get(current, []):
+                master, pins = instances[inst]
+                if master.startswith("BUF") and pin == "A" and "Y" in pins:
+                    stack.append(pins["Y"])
+        return found
+
+    copies = {}
+    for name, master, pins in new_cells:
+        for net in pins.values():
+            net = resolve(net)
+            if net in driver and net not in copies and not net.startswith(NAME_PREFIX):
+                copies[net] = buffer_copies(net)
+
     # PLACES
     # Each new cell starts at the mean of the A0 cells on its nets, taken
-    # from drivers and endpoints, then moves with its new neighbours.
+    # from drivers and endpoints, then moves with its new neighbours. The
+    # driver of a buffered net is left out, because the cell takes a copy
+    # near it.
     anchors = {}
     for name, master, pins in new_cells:
         points = []
         for net in pins.values():
             net = resolve(net)
-            if net in driver and net not in flop_net.values():
+            if net in driver and net not in flop_net.values() and len(copies.get(net, [])) <= 1:
                 points.append(locations[driver[net][0]])
         anchors[name] = points
     for (inst, pin), net in rewired.items():
@@ -235,6 +271,18 @@ def edits_step(input_path, work, reuse):
                 if points:
                     place[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    nearest_copy = {}
+    away_from_first = 0
+    for name, master, pins in new_cells:
+        x, y = place[name]
+        for pin, net in pins.items():
+            options = [copy for copy in copies.get(resolve(net), []) if copy in driver]
+            if len(options) > 1:
+                nearest_copy[(name, pin)] = min(options, key=lambda copy: math.hypot(
+                    locations[driver[copy][0]][0] - x, locations[driver[copy][0]][1] - y))
+                if nearest_copy[(name, pin)] != resolve(net):
+                    away_from_first += 1
+
     # NEW FLOPS
     # A new flop takes the clock leaf and scan enable of the nearest kept
     # flop and goes into its chain just ahead of it.
@@ -284,8 +332,9 @@ def edits_step(input_path, work, reuse):
         leaf_of[nearest] = leaf
 
     write_edits(work, cone, new_cells, new_flops, flop_net, created_nets, rewired, removed, dead,
-                place, neighbours, instances, resolve, reused, leaf_of)
+                place, neighbours, instances, resolve, reused, leaf_of, nearest_copy)
     print(f"gates of the patch {len(new_cells)}, {len(reused)} of them on freed A0 cells")
+    print(f"buffered copies    {away_from_first} inputs joined to a copy other than the cone's net")
     print(f"cells added        {len(new_cells) - len(reused) + len(new_flops)} ({len(new_flops)} flops)")
     print(f"registers removed  {len(removed)}")
     print(f"cells removed      {len(dead)} without a load")
@@ -306,7 +355,7 @@ def scan_master(master):
 
 
 def write_edits(work, cone, new_cells, new_flops, flop_net, created_nets, rewired, removed, dead,
-                place, neighbours, instances, resolve, reused, leaf_of):
+                place, neighbours, instances, resolve, reused, leaf_of, nearest_copy):
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", ""]
     lines.append("# NETS")
     for net in created_nets:
@@ -320,11 +369,11 @@ def write_edits(work, cone, new_cells, new_flops, flop_net, created_nets, rewire
             lines.append(f"set inst [$block findInst {tcl(reused[name])}]")
             lines.append("free_pins $inst")
             for pin, net in sorted(pins.items()):
-                lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(resolve(net))}]")
+                lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(nearest_copy.get((name, pin), resolve(net)))}]")
             continue
         lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {tcl(name)}]")
         for pin, net in sorted(pins.items()):
-            lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(resolve(net))}]")
+            lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(nearest_copy.get((name, pin), resolve(net)))}]")
         lines.append(f"$inst setLocation {int(x)} {int(y)}")
         lines.append("$inst setPlacementStatus PLACED")
     lines.append("")

@@ -409,8 +409,12 @@ def pool_net(pool, value):
     return None
 
 
-def cone_walk(b0, nets, pool, added):
-    """B0 gates behind the given nets, down to A0 nets of equal function."""
+def cone_walk(b0, nets, pool, added, exact=()):
+    """B0 gates behind the given nets, down to A0 nets of equal function.
+
+    A net in exact is built from its B0 gates even where the patterns find
+    an A0 net of equal function.
+    """
     boundary = {}
     gates = {}
     queue = list(nets)
@@ -426,7 +430,7 @@ def cone_walk(b0, nets, pool, added):
         if value == 0 or value == MASK:
             boundary[net] = {"constant": 1 if value else 0}
             continue
-        found = None if rare(value) else pool_net(pool, value)
+        found = None if rare(value) or net in exact else pool_net(pool, value)
         if found:
             boundary[net] = {"net": found[0], "inverted": found[1]}
             continue
@@ -523,10 +527,19 @@ def cone_step(input_path, synth_path, work):
     a0_ends = endpoints(a0)
     target = {}
     changed = {}
+    # An input that reads a new register is changed whatever the patterns
+    # show, because A0 has no such register. On build r7 the patterns missed
+    # booking bits 29 and 31, and sign-off's proof found them.
+    reads_new = set()
+    for name in added:
+        reads_new |= b0.fanout_endpoints(name)
+    forced = set()
     for key, b0_net in endpoints(b0).items():
         if key[0] in added:
             changed[key] = b0_net
             continue
+        if key in reads_new:
+            forced.add((renamed.get(key[0], key[0]), key[1]))
         key = (renamed.get(key[0], key[0]), key[1])
         if key not in a0_ends:
             fail(f"endpoint {key} is not in the A0 database")
@@ -534,11 +547,12 @@ def cone_step(input_path, synth_path, work):
 
     pool = build_pool(a0)
     for key, b0_net in target.items():
-        if a0.value(a0_ends[key]) != b0.value(b0_net):
+        if key in forced or a0.value(a0_ends[key]) != b0.value(b0_net):
             changed[key] = b0_net
 
     # B0 CONES
-    boundary, gates = cone_walk(b0, list(changed.values()), pool, added)
+    exact = {b0.resolve(changed[key]) for key in forced if key in changed}
+    boundary, gates = cone_walk(b0, list(changed.values()), pool, added, exact)
     for key, net in sorted(changed.items(), key=str):
         own = cone_walk(b0, [net], pool, added)[1]
         print(f"  cone {len(own):4d} {key[0]} {key[1]}")

@@ -1,8 +1,50 @@
+diff -ruN a/rtl/tulear_sfu_execute.sv b/rtl/tulear_sfu_execute.sv
+--- a/rtl/tulear_sfu_execute.sv
++++ b/rtl/tulear_sfu_execute.sv
+@@ -49,6 +49,7 @@
+   // Pick and sequencer
+   logic              pick_slot;
+   logic              pick_nsrc;
++  logic [7:0]        pick_live;
+   logic              sequencer_free;
+   logic              start;
+   logic [3:0]        read_warp;
+@@ -123,7 +124,8 @@
+     .pick_valid     (pick_valid),
+     .pick_warp      (pick_warp),
+     .pick_slot      (pick_slot),
+-    .pick_nsrc      (pick_nsrc)
++    .pick_nsrc      (pick_nsrc),
++    .pick_live      (pick_live)
+   );
+ 
+   // BEAT SEQUENCER AND OPERAND READ
+@@ -136,6 +138,7 @@
+     .pick_warp      (pick_warp),
+     .pick_slot      (pick_slot),
+     .pick_nsrc      (pick_nsrc),
++    .pick_live      (pick_live),
+     .pick_rob_op    (alloc_op),
+     .sequencer_free (sequencer_free),
+     .start          (start),
+@@ -143,7 +146,6 @@
+     .rob_op         (read_rob_op),
+     .op_func        (col_func[read_warp]),
+     .op_flush       (col_flush[read_warp]),
+-    .op_mask        (col_mask[read_warp]),
+     .read_enable    (cram_rd_en),
+     .read_address   (cram_rd_addr),
+     .free_valid     (free_valid),
 diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
 --- a/rtl/tulear_sfu_picker.sv
 +++ b/rtl/tulear_sfu_picker.sv
-@@ -22,179 +22,156 @@
-   output logic              pick_nsrc
+@@ -19,182 +19,165 @@
+   output logic              pick_valid,
+   output logic [3:0]        pick_warp,
+   output logic              pick_slot,
+-  output logic              pick_nsrc
++  output logic              pick_nsrc,
++  output logic [7:0]        pick_live         // beat has an active thread
  );
  
 -  logic [3:0][SLOT_WINDOW_BITS-1:0] class_window;
@@ -70,6 +112,7 @@ diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
 +  logic                             candidate_nsrc;
 +  logic [2:0]                       candidate_beats_half0;
 +  logic [3:0]                       candidate_beats;
++  logic [7:0]                       candidate_live;
    logic [WRITE_BOOK_BITS-1:0]       book0;
    logic [WRITE_BOOK_BITS-1:0]       book1;
  
@@ -208,7 +251,9 @@ diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
 +  // out of the pick loop. It is stale only in the cycle after a pick, in
 +  // which no pick can be made, and a ready collector stays ready until it is
 +  // picked. A collector that becomes ready while the picker waits is
-+  // therefore picked one cycle later than in A0.
++  // therefore picked one cycle later than in A0. Its live beats go to the
++  // sequencer with the pick, so that the sequencer never reads the mask
++  // through the collector multiplexer, which alone took 650 ps at SS.
 +  always_ff @(posedge clk) begin
 +    if (rst)
 +      candidate_valid <= 1'b0;
@@ -222,6 +267,7 @@ diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
 +    candidate_nsrc <= first_nsrc;
 +    candidate_beats_half0 <= first_beats_half0;
 +    candidate_beats <= first_beats;
++    candidate_live <= first_live;
 +  end
 +
 +  // CANDIDATE WINDOW
@@ -251,6 +297,7 @@ diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
 +                      (write0_now || write0_later) && (write1_now || write1_later);
 +  assign pick_warp = candidate_warp;
 +  assign pick_nsrc = candidate_nsrc;
++  assign pick_live = candidate_live;
 +
 +  // Slot A is taken when both are free.
 +  assign pick_slot = !a_free;
@@ -288,7 +335,7 @@ diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
    always_ff @(posedge clk) begin
      if (rst)
        issue_free <= 1'b0;
-@@ -210,30 +187,4 @@
+@@ -210,30 +193,4 @@
        last_warp <= pick_warp;
    end
  
@@ -322,13 +369,29 @@ diff -ruN a/rtl/tulear_sfu_picker.sv b/rtl/tulear_sfu_picker.sv
 diff -ruN a/rtl/tulear_sfu_sequencer.sv b/rtl/tulear_sfu_sequencer.sv
 --- a/rtl/tulear_sfu_sequencer.sv
 +++ b/rtl/tulear_sfu_sequencer.sv
-@@ -45,24 +45,66 @@
+@@ -10,6 +10,7 @@
+   input  logic [3:0]  pick_warp,
+   input  logic        pick_slot,
+   input  logic        pick_nsrc,
++  input  logic [7:0]  pick_live,          // beat has an active thread
+   input  logic [4:0]  pick_rob_op,
+   output logic        sequencer_free,     // free in the next cycle unless picked now
+ 
+@@ -19,7 +20,6 @@
+   output logic [4:0]  rob_op,
+   input  logic [2:0]  op_func,
+   input  logic        op_flush,
+-  input  logic [31:0] op_mask,
+ 
+   // COLLECTOR STORE READ
+   output logic [7:0]  read_enable,        // one bit per macro
+@@ -45,24 +45,64 @@
    logic       last_read;
    logic       next_last;
    logic       beat_read;
 -  logic [1:0] live;
 +  logic       beat_done;                  // last read of the current beat
-+  logic [7:0] live;                       // beat has an active thread
++  logic [7:0] live;                       // beat has an active thread, from the pick
 +  logic [7:0] pending;                    // live beats not yet read
 +  logic [7:0] after;                      // live beats after the current one
 +  logic [7:0] after_second;               // live beats after the next one
@@ -341,10 +404,8 @@ diff -ruN a/rtl/tulear_sfu_sequencer.sv b/rtl/tulear_sfu_sequencer.sv
 +  // Dead beats are skipped. The beat register holds the lowest beat not yet
 +  // passed, so the current beat is the first live one at or above it.
 +  always_comb begin
-+    for (int b = 0; b < 8; b++) begin
-+      live[b] = |op_mask[4*b +: 4];
++    for (int b = 0; b < 8; b++)
 +      pending[b] = live[b] && 3'(b) >= beat;
-+    end
 +  end
 +
 +  always_comb begin
@@ -398,7 +459,7 @@ diff -ruN a/rtl/tulear_sfu_sequencer.sv b/rtl/tulear_sfu_sequencer.sv
      end
    end
  
-@@ -85,8 +127,8 @@
+@@ -85,8 +125,8 @@
      end else if (active) begin
        active <= !last_read;
        second <= nsrc && !second;
@@ -409,7 +470,12 @@ diff -ruN a/rtl/tulear_sfu_sequencer.sv b/rtl/tulear_sfu_sequencer.sv
      end
    end
  
-@@ -100,11 +142,8 @@
+@@ -96,15 +136,13 @@
+       slot <= pick_slot;
+       nsrc <= pick_nsrc;
+       rob_op <= pick_rob_op;
++      live <= pick_live;
+     end
    end
  
    // BEAT TAG
@@ -423,7 +489,7 @@ diff -ruN a/rtl/tulear_sfu_sequencer.sv b/rtl/tulear_sfu_sequencer.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        issue_valid <= 1'b0;
-@@ -116,15 +155,15 @@
+@@ -116,15 +154,15 @@
    end
  
    always_ff @(posedge clk) begin

@@ -28,7 +28,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      ready_waiting = 0;
    endfunction
  
-@@ -303,12 +307,82 @@
+@@ -303,12 +307,97 @@
      return r;
    endfunction
  
@@ -58,46 +58,61 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
 +    return 4'($urandom_range(15, 1));
 +  endfunction
 +
-+  // Modes 3 to 7: each beat live with probability one half; one or two live beats; every
-+  // shape of the B0 runs; gen_mask_value; one live thread.
-+  function automatic bit [31:0] beat_mask(int mode);
++  // MASKS OF THE B0 RUNS
++  // Each beat live with probability one half
++  function automatic bit [31:0] half_live_mask();
 +    bit [31:0] mask = 0;
-+    int choice = $urandom_range(99, 0);
-+    case (mode)
-+      3: begin
-+        for (int b = 0; b < 8; b++)
-+          if ($urandom_range(1, 0) != 0)
-+            mask[4 * b +: 4] = live_nibble();
-+      end
-+      4: begin
-+        mask[4 * $urandom_range(7, 0) +: 4] = live_nibble();
-+        if ($urandom_range(2, 0) != 0)
-+          mask[4 * $urandom_range(7, 0) +: 4] = live_nibble();
-+      end
-+      5: begin
-+        if (choice < 30)
-+          mask = beat_mask(3);
-+        else if (choice < 45)
-+          mask = beat_mask(4);
-+        else if (choice < 55)
-+          mask = beat_mask(7);
-+        else if (choice < 62)
-+          mask = 32'h0000_0000;
-+        else if (choice < 69)
-+          mask = 32'h0000_FFFF;
-+        else if (choice < 76)
-+          mask = 32'hFFFF_0000;
-+        else if (choice < 83)
-+          mask = 32'h0000_F0F0;
-+        else if (choice < 90)
-+          mask = 32'hFFFF_FFFF;
-+        else
-+          mask = $urandom();
-+      end
-+      6: mask = gen_mask_value;
-+      default: mask = 32'h1 << $urandom_range(31, 0);
-+    endcase
++    for (int b = 0; b < 8; b++)
++      if ($urandom_range(1, 0) != 0)
++        mask[4 * b +: 4] = live_nibble();
 +    return mask;
++  endfunction
++
++  // One or two live beats
++  function automatic bit [31:0] short_mask();
++    bit [31:0] mask = 0;
++    mask[4 * $urandom_range(7, 0) +: 4] = live_nibble();
++    if ($urandom_range(2, 0) != 0)
++      mask[4 * $urandom_range(7, 0) +: 4] = live_nibble();
++    return mask;
++  endfunction
++
++  function automatic bit [31:0] one_thread_mask();
++    return 32'h1 << $urandom_range(31, 0);
++  endfunction
++
++  // Every shape of the B0 runs
++  function automatic bit [31:0] shape_mask();
++    int choice = $urandom_range(99, 0);
++    if (choice < 30)
++      return half_live_mask();
++    if (choice < 45)
++      return short_mask();
++    if (choice < 55)
++      return one_thread_mask();
++    if (choice < 62)
++      return 32'h0000_0000;
++    if (choice < 69)
++      return 32'h0000_FFFF;
++    if (choice < 76)
++      return 32'hFFFF_0000;
++    if (choice < 83)
++      return 32'h0000_F0F0;
++    if (choice < 90)
++      return 32'hFFFF_FFFF;
++    return $urandom();
++  endfunction
++
++  // Modes 3 to 7. Mode 5 calls the other modes' functions and never beat_mask itself,
++  // because Verilator's C++ for a recursive function does not compile on a netlist.
++  function automatic bit [31:0] beat_mask(int mode);
++    case (mode)
++      3: return half_live_mask();
++      4: return short_mask();
++      5: return shape_mask();
++      6: return gen_mask_value;
++      default: return one_thread_mask();
++    endcase
 +  endfunction
 +
    function automatic bit [31:0] random_mask(int mode);
@@ -111,7 +126,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      if (choice < 30)
        return $urandom();
      if (choice < 45)
-@@ -621,7 +695,8 @@
+@@ -621,7 +710,8 @@
      end
      event_ = directed_events[directed_event_next++];
      if (event_[547:544] != {3'b000, kind} || event_[543:540] != warp || event_[539:532] != register ||
@@ -121,7 +136,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
        fail($sformatf("event %0d differs from the directed case file (kind %0d warp %0d reg %0d)",
                       directed_event_next - 1, kind, warp, register));
    endfunction
-@@ -651,8 +726,9 @@
+@@ -651,8 +741,9 @@
          end else begin
            bit bad = o.warp != x.op.warp || o.register != x.op.dst || o.half != x.half ||
                      o.mask != x.op.mask[16 * x.half +: 16];
@@ -132,7 +147,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
                if (!bad)
                  $display("  thread %0d: got %08h expected %08h", 16 * x.half + i,
                           o.data[32 * i +: 32], x.op.result[16 * x.half + i]);
-@@ -687,6 +763,9 @@
+@@ -687,6 +778,9 @@
      bit live0;
      bit live1;
      int spacing;
@@ -142,7 +157,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      if (collector[w].size() == 0) begin
        fail($sformatf("sbr_free for warp %0d without an operation in its collector", w));
        return;
-@@ -722,15 +801,23 @@
+@@ -722,15 +816,23 @@
        expected.push_back(x);
      end
  
@@ -174,7 +189,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      ready_waiting = 0;
      for (int v = 0; v < 16; v++)
        if (collector[v].size() != 0)
-@@ -1305,14 +1392,14 @@
+@@ -1305,14 +1407,14 @@
      gen_on = 1;
    endtask
  
@@ -191,7 +206,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      gen_total = 1140;
      gen_on = 1;
      free_count = 0;
-@@ -1320,7 +1407,10 @@
+@@ -1320,7 +1422,10 @@
      wait_until_free_count(1100, 20000);
      if (free_edges.size() >= 1100) begin
        real cpi = real'(free_edges[1099] - free_edges[99]) / 1000.0;
@@ -203,7 +218,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
          $display("FIGURE cycles_per_instruction_fma75 %.3f", cpi);
        else
          $display("FIGURE cycles_per_instruction %.3f", cpi);
-@@ -1390,7 +1480,7 @@
+@@ -1390,7 +1495,7 @@
      gen_on = 1;
    endtask
  
@@ -212,7 +227,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      Packet first;
      lat_lo = 1;
      lat_hi = 16;
-@@ -1398,7 +1488,7 @@
+@@ -1398,7 +1503,7 @@
      fma_rate = 50;
      gen_funcs = 8'hFF;
      gen_nsrc_percent = 25;
@@ -221,7 +236,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      gen_total = 1 << 30;
      gen_on = 1;
      for (int round = 0; round < 3; round++) begin
-@@ -1419,7 +1509,7 @@
+@@ -1419,7 +1524,7 @@
          f.data = random_row();
          fma_targeted.push_back(f);
        end
@@ -230,7 +245,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
        send(first);
        rst_drive = 1;
        reset_noise = 0;
-@@ -1641,6 +1731,323 @@
+@@ -1641,6 +1746,323 @@
      end
    endtask
  
@@ -554,7 +569,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1700,6 +2107,17 @@
+@@ -1700,6 +2122,17 @@
        "rob_full":   test_rob_full();
        "scaled":     test_scaled();
        "busy_head":  test_busy_head();

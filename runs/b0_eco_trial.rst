@@ -200,3 +200,220 @@ Not run
 - Every sign-off check other than ``equiv``, ``frozen``, ``structure`` and
   ``gatesim``.
 - The stage on the newer A0 database in ``build/r6``.
+
+Build r7: live beats with the pick, sized new logic
+---------------------------------------------------
+
+We ran the stage again on ``build/r7/5_1_global_route.odb``, the A0
+database after global routing, with ``B0_ECO_ROUTE=0``, and first on
+``build/r7/4_2_cts.odb`` while the global route was still running. Every
+wire is estimated from placement. The committed patch and stage scripts were
+run on the same database for the first column of the table below.
+
+Bench on netlists
+~~~~~~~~~~~~~~~~~
+
+The bench function ``beat_mask`` called itself for the mixed shapes of mode
+5. Verilator turns a recursive function into a class member, and when the
+netlist's model is split over several C++ files its declaration lands
+outside the class, which gcc rejects. Mode 5 now calls one function for each
+mask shape, and ``beat_mask`` only selects among them, so no function
+recurses. The checks are unchanged. The random masks are drawn in another
+order than before, so the runs see other masks from the same seed.
+
+Sign-off's ``gatesim`` on the B0 synthesis with the committed bench patch,
+then with the new one::
+
+   ERROR gatesim      0 of 2 items passed, 210 s
+           error synth/build: make exited with 2: Vbench___024root__0_long0.cpp:7:6: error: declaration of
+           'void Vbench___024root::__VnoInFunc_tulear_sfu_tb__DOT__beat_mask_TOP(Vbench__Syms*, IData, IData&)' outside of class is not definition
+
+   ERROR gatesim      12 of 13 items passed, 236 s
+           error final/build: files.odb: there is no file build/b0h/5_3_b0_eco_placed.odb
+
+The second run was made before the ECO database existed. On the B0
+synthesis and the first placed database of this patch, the one with the
+two booking bits of the equivalence section below
+(``signoff run signoff/tulear_sfu_b0.toml --only gatesim -D b0_dir=build/b0h
+-D b0_odb=5_3_b0_eco_placed.odb``), all twelve runs passed from three random
+starts and from all ones::
+
+   PASS  gatesim      24 of 24 items passed, 792 s
+
+Setup on the new logic
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the committed patch and stage, build r7 gave -977.8 ps at SS on the
+path that the first trial found (-759 ps there). The warp register drives
+the A0 mask multiplexer through fifteen slew buffers, and the new live-beat
+logic behind it is unsized::
+
+    80.43  631.38 ^ u_execute.u_sequencer.free_warp[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    30.38 1081.31 ^ load_slew6786/Y (BUFx6f_ASAP7_75t_L)
+    69.72 1446.68 v _180023_/Y (OR4x2_ASAP7_75t_SL)
+   559.56 2316.74 ^ b0_eco_422/Y (INVx1_ASAP7_75t_R)
+   259.75 2576.49 ^ b0_eco_597/Y (XNOR2x2_ASAP7_75t_R)
+    75.08 2686.05 v b0_eco_599/Y (OA211x2_ASAP7_75t_R)
+           -977.77   slack (VIOLATED)
+
+There were three causes, and each has its own fix:
+
+- The sequencer read its live beats from the mask of its own warp, in the
+  first cycle after the pick that loaded the warp register. The B0 RTL now
+  follows the specification's rule that the candidate check is made a cycle
+  ahead from flops. The picker registers the candidate's eight live bits
+  with its counts, and the sequencer loads them with the pick into its own
+  register ``live``, which it reads for the rest of the operation. The bits
+  equal the collector's, because a ready collector keeps its fields until
+  it is picked and its last read is over. The A0 multiplexer then feeds only
+  the ROB's fill mask, as in A0. This adds 16 flops, and the behaviour at
+  every port is cycle for cycle unchanged.
+- The cone is mapped for area. After the RTL change the worst path was the
+  pick loop (-687.6 ps on the clock tree database), where ``pick_valid``
+  came from a freed NAND2x1 that drove 32 loads, and the candidate's
+  ``pick_nsrc`` flop drove 22. The stage now repairs the new logic after
+  legalization: ``repair_design``, ``repair_timing -setup`` with 60 ps of
+  margin and ``-hold`` with 10 ps. Only the patch's own nets and the scan
+  nets that it joined may be buffered, and only new cells and freed cells
+  with a new gate may be sized. All other nets and A0 cells are dont_touch,
+  and any A0 cell on those nets that the resizer changed gets its own master
+  back afterwards (one did). Pin swaps and gate clones are left out, because
+  they move pins on dont_touch A0 nets (ODB-0372).
+- The cone joined every new user of a signal to the first A0 net of its
+  function by name, often the root of a buffer tree. All 100 new users of
+  the reset sat on ``rst``, the output of ``u_reset.rst_q[1]``, whose
+  clock-to-output delay rose to 690 ps, so 166 A0 endpoints behind the reset
+  failed by up to 462 ps once the new logic itself was sized. Each new cell
+  is now joined to the live buffered copy of the net whose driver is nearest
+  to it (132 inputs moved).
+
+Two smaller changes go with these. The stage estimates the clock wires on
+M5, as the clock tree stage does, because the platform's estimate showed A0
+paths that the flow does not see (hold -36.4 ps at FF, setup -8.3 ps in lane
+3, on the clock tree database). A removed register's scan bridge joined two
+flops on different leaves with nothing between them (-2.8 ps hold at FF on
+the clock tree database), so the bridged scan nets are repaired as well.
+
+After the repair the new logic's worst setup path at SS is the pick loop,
+from the candidate's beat count through the window check into a collector's
+ready flag::
+
+    97.61  616.31 v u_execute.u_picker.candidate_beats[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    73.16  869.86 v b0_eco_481/Y (OA21x2_ASAP7_75t_R)
+    55.41 1094.19 ^ b0_eco_553/Y (OA211x2_ASAP7_75t_SL)
+    73.61 1271.63 v _180208_/Y (OR2x4_ASAP7_75t_L)
+    44.98 1418.05 v load_slew14339/Y (BUFx16f_ASAP7_75t_R)
+    61.48 1650.55 v _188553_/Y (AOI21x1_ASAP7_75t_R)
+            60.67   slack (MET)
+
+``scripts/eco_count build/r7/5_1_global_route.odb build/b0h/5_3_b0_eco_placed.odb 400``::
+
+   cells added       330
+   cells removed     435
+   cells resized     39
+   cells moved       7
+   nets rewired      1099
+   nets without wire 116334
+   PASS eco_count: 337 cells added or moved, limit 400
+
+The 330 added cells are 218 mapped gates, 36 flops and 76 buffers from the
+repair. The 39 resized cells are freed A0 cells that carry a new gate, and
+the 7 moved cells are among them. The count of nets without wire includes
+the A0 nets, because the global route database holds guides and no wires.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's proof on the first database of this patch
+(``--only equiv,structure``) found two registers that the stage had left
+as they were in A0::
+
+   PASS  structure    6 of 6 items passed, 85 s
+   FAIL  equiv        5 of 6 items passed, 292 s
+           fail registers: 2 of 12977 registers' next states differ from the synthesised netlist: u_execute.u_picker.booked[29], u_execute.u_picker.booked[31]
+
+The random patterns had given the same values for B0's and A0's next state
+of both bits, although B0's reads the new candidate registers. With the
+committed patch both bits were marked, so the miss depends on the draw.
+``gatesim`` had passed on that database, so the bench never reaches the
+booking states in which the two bits differ.
+
+The stage now marks every register, macro or output input that a new
+register reaches through logic, whatever the patterns show (173 inputs). A
+first try left both D pins undriven (``structure`` failed on them), because
+the patterns still matched each of them to its own A0 net, whose logic was
+then removed as unused. The top net of such an input is now always rebuilt
+from B0 gates, and an A0 net that a rewired input takes is kept live.
+
+On the final database (``--only equiv,structure``)::
+
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 157 s
+           note: compared only with scan_en = 0, test_mode = 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, build r7 after global route
+     - Committed patch and stage
+     - This patch and stage
+   * - Inputs marked as changed
+     - 157
+     - 173
+   * - B0 gates copied, after mapping
+     - 957, 968
+     - 956, 987
+   * - Gates on freed A0 cells
+     - 757
+     - 769
+   * - Registers added, removed
+     - 20, 70
+     - 36, 70
+   * - Cells added before the repair
+     - 231
+     - 254
+   * - Cells added or moved (``eco_count``)
+     - 231
+     - 337
+   * - Worst setup at SS before the repair
+     - -977.8 ps
+     - -503.9 ps
+   * - Worst setup at SS into the new logic's endpoints
+     - -977.8 ps
+     - +60.7 ps
+   * - Worst hold at FF into the new logic's endpoints
+     -
+     - +15.7 ps
+   * - Sign-off ``equiv``, ``structure``
+     -
+     - pass, pass
+   * - Worst setup and hold of the block (SS, FF)
+     - -977.8 ps, -30.5 ps
+     - +32.0 ps, +5.1 ps
+   * - ``make b0_bench``
+     - not run here
+     - 23 passed
+
+The block's worst setup after the repair is an A0 path in lane 3
+(``use_q4[1]`` to ``square_q5[14]``), and its worst hold is in the write
+port (``stage1[242]`` to ``stage2[242]``). The ECO touched neither, and the
+hold figure of the first column was read without the clock wires on M5.
+
+Open after this trial
+~~~~~~~~~~~~~~~~~~~~~
+
+- Global and detailed routing of B0 (``make b0_route``) was not run, so there
+  is no extracted timing, fill, GDS or sign-off on routed B0 wires. The
+  margins above come from placement estimates only.
+- The [frozen] table of ``signoff/tulear_sfu_b0.toml`` now names the new
+  registers ``u_execute.u_picker.pick_live*`` and ``u_execute.u_sequencer.live*``.
+  ``frozen`` was not run, because no A0 final database of build r7 existed
+  at the time.
+- The specification's cell estimate for B0 now counts the 16 live-beat
+  flops as well. The patch has 36 new flops: 20 as before and those 16.
+- Sign-off runs only A0's twelve bench runs on the netlists. The eleven B0
+  runs were made on the RTL alone (``make b0_bench``).
+- ``gatesim`` was not repeated on the final database, whose patch differs
+  from the one that passed by the two rebuilt booking bits. Neither
+  ``make b0_eco_check`` nor any sign-off check other than ``gatesim``,
+  ``equiv`` and ``structure`` was run on B0.

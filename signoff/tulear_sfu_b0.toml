@@ -32,8 +32,10 @@ except = [
   "u_execute.u_picker.class_*",
   "u_execute.u_picker.passed*",
   "u_execute.u_picker.any_starving*",
+  "u_execute.u_picker.pick_live*",
+  "u_execute.u_sequencer.live*",
 ]
-reason = "B0 beat skipping: the candidate registers and the earlier booking and slot bits are new flops on A0 leaves, and the class eligibility and starvation registers are removed"
+reason = "B0 beat skipping: the candidate registers, the live beats registered with the pick and in the sequencer, and the earlier booking and slot bits are new flops on A0 leaves, and the class eligibility and starvation registers are removed"
 
 # MODES
 [[mode]]
