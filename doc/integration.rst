@@ -167,10 +167,11 @@ register and its wire to the pin, and sign-off times setup and hold at each
 port register at every corner, so the budgets call for no skew figure
 tighter than sign-off's.
 
-Build r6's sign-off (``runs/closure_rebuild.rst``) measured the port
-registers within 29.4 ps of the mean at SS, 26.2 ps at TT and 24.8 ps at FF,
-and a mean clock arrival of 447.6 ps at SS, 330.6 ps at TT and 265.7 ps at
-FF. A later build's insertion delay is in its own timing models.
+Build r7's sign-off (``runs/closure_r7.rst``) measured the port registers
+within 15.8 ps of the mean at SS, 18.8 ps at TT and 20.8 ps at FF, and a mean
+clock arrival of 423.3 ps at SS, 310.6 ps at TT and 247.5 ps at FF. Build
+r6's read 29.4, 26.2 and 24.8 ps around 447.6, 330.6 and 265.7 ps. A later
+build's insertion delay is in its own timing models.
 
 B0 keeps A0's tree. The flops that it adds join existing clock leaves.
 
@@ -215,6 +216,11 @@ level above has to fit its own drop in what the chip allows on top of that.
      - Power
      - VDD drop
      - VSS drop
+   * - Build r7, sign-off ``ir`` check (``runs/closure_r7.rst``)
+     - ``test=workload``
+     - 104.1 mW
+     - 1.97%
+     - 1.92%
    * - Build r6, sign-off ``ir`` check (``runs/closure_rebuild.rst``)
      - ``test=workload``
      - 105.7 mW

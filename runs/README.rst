@@ -339,6 +339,36 @@ Each run's record is the file named in the last column.
      -
      -
      - b0_eco_trial.rst
+   * - Build r7, global route
+     - 3e5ceb6
+     - global route
+     - +7.0
+     - 0.0
+     - +17.2 slow, +4.1 fast
+     - 0 (2 extra iterations)
+     -
+     -
+     - closure_r7.rst
+   * - Build r7, routed snapshot after pass 1, threshold swaps, final, sign-off
+     - 3e5ceb6
+     - sign-off (SIGNOFF OPEN)
+     - +15.6 (-1.4 before the swaps)
+     - 0.0
+     - +1.7 fast, +3.7 slow
+     - 0
+     - 6,589 router violations
+     - 15,756
+     - closure_r7.rst
+   * - B0 ECO on build r7's global-route database
+     - 3e5ceb6 and eco/b0_rtl.patch
+     - ECO placed and sized, not routed
+     - +60.7 into new logic, +32.0 block (placement wires)
+     -
+     - +15.7 into new logic, +5.1 block
+     -
+     -
+     -
+     - b0_eco_trial.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

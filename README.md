@@ -10,42 +10,44 @@ the results in two 64x256 SRAMs and writes them back on the register file's
 at 800 MHz on an L-shaped outline whose northeast quarter belongs to the FMA
 multiplier array, and it is placed 528 times on the chip.
 
-![Build r6 final database, cells coloured by unit](runs/layout_units_r6_final.png)
+![Build r7 final database, cells coloured by unit](runs/layout_units_r7_final.png)
 
 ## Targets and results
 
-The figures come from build r6: the frozen RTL of commit 3e5ceb6
-(synthesized with `-nofsm`) built with the flow of commit 2476b64 from
+The figures come from build r7: the frozen RTL of commit 3e5ceb6
+(synthesized with `-nofsm`) built with the flow of commit 17cb978 from
 synthesis to GDS, and one whole sign-off run on it (`signoff run
 signoff/tulear_sfu.toml --record`, `runs/signoff.csv`). Its detailed route
-did not converge in the time there was: it was stopped after pass 9 with
-1,066 violations, and that pass's snapshot stood in for the routed
-database (`runs/closure_rebuild.rst`). The sign-off run ended in SIGNOFF
-OPEN: every failed check is listed in `signoff/pending`. Two flow changes
-came after build r6 (commit 374ff6d) and have not been built yet.
+did not converge in the time there was: it was stopped in its third pass,
+and the snapshot after pass 1, with 6,589 violations, stood in for the
+routed database (`runs/closure_r7.rst`). The sign-off run ended in SIGNOFF
+FAIL only because `signoff/pending` still held build r6's row for `slack`,
+which now passes, so the row matched nothing. That row is gone, and every
+check that failed (routing, drc, lvs, clocks, electrical) stands in
+`signoff/pending`.
 
 Nothing is signed off.
 
-| Target | Build r6 | Status |
+| Target | Build r7 | Status |
 | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +10.6 ps at SS after 43 threshold swaps on the routed wires (-23.7 ps before them); +235.8 ps at TT, +317.1 ps at FF | met (sign-off `slack`, setup) |
-| Hold at every corner, 10 ps uncertainty | +17.4 ps at SS, +6.7 ps at TT, -2.8 ps at FF on 13 endpoints (staging row into result macro 1's `wd_in`) | open |
-| Skew at port registers within 5% of the period (62.5 ps) | 29.4 ps at SS, 26.2 ps at TT, 24.8 ps at FF (1,828 port registers) | met (sign-off `clocks`) |
-| Clock slew (sign-off's 60 ps at TT) | 62.3 ps on 9 clock pins of one lane 3 leaf (`scale_q6`) | open |
-| Scan shift 100 MHz on `tclk` | setup +6.36 ns at SS; hold as in `func`; every chain shifts in simulation of the final netlist | open with hold |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +15.6 ps at SS after 9 threshold swaps on the routed wires (-1.4 ps before them); +240.5 ps at TT, +321.3 ps at FF | met (sign-off `slack`, setup) |
+| Hold at every corner, 10 ps uncertainty | +3.7 ps at SS, +3.4 ps at TT, +1.7 ps at FF | met (sign-off `slack`, hold) |
+| Skew at port registers within 5% of the period (62.5 ps) | 15.8 ps at SS, 18.8 ps at TT, 20.8 ps at FF (1,831 port registers) | met (sign-off `clocks`) |
+| Clock slew (sign-off's 60 ps at TT) | 69.3 ps on 36 clock pins (worst write port `stage2[246]`, a leaf of 29 flops behind a BUFx4 delay buffer) | open |
+| Scan shift 100 MHz on `tclk` | setup +6.46 ns at SS; hold as in `func`; every chain shifts in simulation of the final netlist | met |
 | Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival | met as constraints (sign-off `sdc`, `constrained`, `exceptions`) |
 | One single-source warp instruction every 8 cycles | 8.000 cycles per instruction; 8.000 with FMA in three cycles of four | met (sign-off `goals`, bench `test=workload`, `test=fma75`) |
 | FMA result to write-port pins in at most 3 cycles | exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output | met |
 | Starting utilization 50% of the area left by macros and halos | 48.1% | met (`make check`, 2 points either side) |
-| SLVT at most 32% of cells | 10.5% (12,295 of 116,651) | met |
-| Static IR drop at most 3% per rail | 1.97% VDD, 1.92% VSS at 105.7 mW | met (sign-off `ir`) |
+| SLVT at most 32% of cells | 10.8% (12,439 of 114,971) | met |
+| Static IR drop at most 3% per rail | 1.97% VDD, 1.92% VSS at 104.1 mW | met (sign-off `ir`) |
 | Outline within 47,500 um2 | 47,471 um2 | met |
-| Slew at most 320 ps | 9 pins over at SS (worst 363 ps), 17 at FF (worst 335 ps) | open |
-| About 48,000 cells | 116,651 (15,946 um2) | missed; see below |
+| Slew at most 320 ps | 14 pins over at SS (worst 415 ps), 26 at FF (worst 333 ps) | open |
+| About 48,000 cells | 114,971 (15,756 um2) | missed; see below |
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
-| Routing, DRC, LVS | 1,066 router violations left (1,038 Rect Only on the clock trunk), width and bend errors on M4 to M7, one short between two clock trunk nets | open |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs, 4.566 cycles per instruction on random masks; ECO placed on the last whole sign-off's routed database, 211 cells added, equivalence proved | open: not routed, -759 ps on placement wires |
+| Routing, DRC, LVS | 6,589 router violations left after pass 1 (none Rect Only), 247 spacing and bend errors, 330 shorts | open |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; ECO on build r7's global-route database: 337 cells added or moved, +60.7 ps setup at SS on placement wires, equivalence proved; not yet run on build r7's final database | open: not routed |
 
 ## Status
 
@@ -53,42 +55,47 @@ Closed: the specification with its floorplan and clocking (`doc/`), the lane
 reference model with measured accuracy, both Murphi models (`make model`),
 the full RTL (frozen), the self-checking testbench (twelve runs, coverage and
 mutants pass), the constraints of both modes, the flow from RTL to GDS on the
-L-shaped outline with a database after each stage, the hand-off views of A0
-(`make views`, built from build r6), and the project's own checks with their
-bad inputs (`make own_check_faults`, all pass on build r6). On build r6,
-the sign-off run passed 22 checks, among them function, equivalence,
+L-shaped outline with a database after each stage, and the project's own
+checks with their bad inputs (all pass on build r7). On build r7, the
+sign-off run passed 22 checks, among them function, equivalence,
 structure, placement, size, grid, macros, parasitics, corners, power, IR,
-SDC and goals, and setup and port skew within `slack` and `clocks`.
+SDC and goals, and setup and hold at every corner within `slack`.
 
 Open:
 
-- Detailed routing does not converge: build r6 stood at 1,066 violations
-  after pass 9, and 1,038 of them are Rect Only markers on the clock trunk's
-  nets. The trunk rule doubled the width on M4 to M7, where the technology
-  allows only the widths of its width table and rectangles, so the router
-  could never clear them, and sign-off's DRC finds the same shapes as width
-  and bend errors. The rule now doubles the spacing only (commit 374ff6d),
-  which has not been routed yet.
-- Hold misses by 2.8 ps at FF on 13 paths from the staging row into result
-  macro 1's write data. That macro's clock leads the register mean by 37.5 ps
-  at FF, under the 40 ps asked for, because the lead is also bounded at SS.
-  The threshold swaps could not mend it without moving the misses elsewhere.
-- Slew: 9 pins over 320 ps at SS and 17 at FF. Clock slew at TT reaches
-  62.3 ps against 60 on 9 flops of one lane 3 leaf: its buffer (BUFx12f,
-  behind clock gate 6) drives 11 flops spread over 27 by 49 um on 84 um of
-  wire. The tree builder's clusters need a diameter limit.
+- Detailed routing does not converge in one session. Build r7's first two
+  passes took 45 and 65 minutes on this machine (25 and 33 on build r6's),
+  and the route was stopped in its third pass with 6,589 violations after
+  pass 1. None of them is Rect Only: the spacing-only trunk rule removed the
+  1,038 markers that build r6's double-width trunks had left for good, and
+  sign-off's DRC no longer finds width errors on M4 to M7. What remains are
+  the markers of an early pass (the router works on them from pass 3), and
+  sign-off's DRC and LVS read them as 247 spacing and bend errors and 330
+  shorts. A routed database needs one uninterrupted route of about four
+  hours here, then sign-off.
+- Slew: 14 pins over 320 ps at SS and 26 at FF. The worst is the clock
+  mux's select input, driven by an INVx1 165 um away on `test_mode`, a net
+  held constant by case analysis in both modes that the flow's repair does
+  not buffer; the others are output buffers of `rfreq_` ports 86 um from
+  their arbiter flops' INVx1 drivers. Build r6's mux stood at the west
+  edge by its clock pins; the next build should fix it there.
+- Clock slew reaches 69.3 ps at TT on 36 clock pins, against 60. The 35 um
+  cluster limit, set for build r6's one wide leaf, made the tree builder
+  choose clusters of up to 30 sinks, and the leaf balancing then put BUFx4
+  delay buffers in front of such leaves (the worst drives 29 write port
+  flops over 20 by 23 um). The next build needs a cluster size limit with
+  the diameter, and delay buffers sized to the leaf they drive.
 - The repair on routed wires that moves or adds cells (`make
   route_repair`) costs a full router pass and about 37 GB, and has not
   finished (`runs/route_repair_third.rst`). Threshold swaps (`make vt_swap`)
   move no wire and are in the chain to `final`.
-- The B0 ECO (`make b0_eco`) is placed on the last whole sign-off's routed
-  database, not on build r6's: 211 cells added and none moved (limit 400),
-  773 freed A0 cells reused in place, 20 new flops on A0 clock leaves and
-  chains, sign-off's `equiv`, `frozen` and `structure` passing. It is not
-  routed, its new logic misses setup by 759 ps on placement wires, and
-  sign-off's gate-level bench does not compile the B0 bench patch
-  (`runs/b0_eco_trial.rst`). B0's sign-off and hand-off views do not exist.
-- `make signoff` has not been run on a clean checkout; build r6 was made
+- The B0 ECO is sized and proved equivalent on build r7's global-route
+  database (`runs/b0_eco_trial.rst`), but not routed, so B0 has no sign-off
+  and no hand-off views. Sign-off runs only A0's twelve bench runs on the
+  netlists; the eleven B0 runs were made on the RTL (`make b0_bench`).
+- The hand-off views (`make views`) were built from build r6 and have not
+  been rebuilt from build r7.
+- `make signoff` has not been run on a clean checkout; build r7 was made
   stage by stage, with the routing snapshot standing in for the routed
   database.
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
@@ -98,9 +105,10 @@ Open:
 - Four mutants survive under A0's bars; the B0 runs kill the picker's
   write-check mutant, the starvation mutant does not exist in B0, and the
   slot-bit and one credit-rotation mutant survive (`runs/bench_mutants.rst`).
-- The B0 patch computes its pick window from registered candidate counts in
-  the pick cycle, where the specification says the candidate check is made a
-  cycle ahead from flops as in A0. This does not show at the ports.
+- The B0 picker computes its window check in the pick cycle from the
+  candidate's registered counts and live bits, where the specification asks
+  for the check a cycle ahead from flops. This loop is B0's worst path on
+  placement wires (+60.7 ps at SS).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
