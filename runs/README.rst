@@ -359,9 +359,9 @@ Each run's record is the file named in the last column.
      - 6,589 router violations
      - 15,756
      - closure_r7.rst
-   * - B0 ECO on build r7's global-route database
+   * - B0 ECO on build r7's global-route and final databases
      - 3e5ceb6 and eco/b0_rtl.patch
-     - ECO placed and sized, not routed
+     - ECO placed and sized, not routed; equiv, frozen, structure pass
      - +60.7 into new logic, +32.0 block (placement wires)
      -
      - +15.7 into new logic, +5.1 block

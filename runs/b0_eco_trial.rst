@@ -417,3 +417,31 @@ Open after this trial
   from the one that passed by the two rebuilt booking bits. Neither
   ``make b0_eco_check`` nor any sign-off check other than ``gatesim``,
   ``equiv`` and ``structure`` was run on B0.
+
+Build r7's final A0 database
+----------------------------
+
+The same patch and stage ran on ``build/r7/6_final.odb``, the A0 final
+database of build r7 (pass 1 routing snapshot, ``closure_r7.rst``), with
+``B0_ECO_ROUTE=0`` and 12 threads (``B0_DIR=build/b0r7``). A first try with
+the incremental global route at 2 threads beside A0's sign-off was still in
+pin access after an hour and was stopped. Timing is on placement wires, as
+above::
+
+   worst slack max -503.9      (before the repair)
+   worst slack max 32.0        (after)
+   worst slack min 5.1
+   PASS eco_count: 335 cells added or moved, limit 400
+
+``eco_count`` read 328 cells added, 7 moved, 39 resized and 435 removed,
+with 36 new flops on A0 leaves. Sign-off on the placed database
+(``--only equiv,frozen,structure -D b0_dir=build/b0r7 -D
+b0_odb=5_3_b0_eco_placed.odb``)::
+
+   PASS  structure    6 of 6 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  frozen       6 of 6 items passed, 295 s
+           note: clock_tree: frozen.except allows 106 changes
+
+Not run on this database: the route (``make b0_route``), ``gatesim`` and
+every other sign-off check.

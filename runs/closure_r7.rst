@@ -234,6 +234,6 @@ Not done
 - A converged detailed route; the route was stopped for time.
 - ``make views`` from build r7, ``make ir_drop``, and ``make signoff`` on a
   clean checkout.
-- The B0 ECO on build r7's final database: ``make b0_eco`` was started on
-  it beside sign-off and had not passed its pin access when the session's
-  time ran out, so it was stopped. No B0 sign-off run.
+- The B0 route and B0's whole sign-off. The B0 ECO itself was placed on
+  this final database, and sign-off's equiv, frozen and structure pass on it
+  (``b0_eco_trial.rst``).

@@ -47,7 +47,7 @@ Nothing is signed off.
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
 | Routing, DRC, LVS | 6,589 router violations left after pass 1 (none Rect Only), 247 spacing and bend errors, 330 shorts | open |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; ECO on build r7's global-route database: 337 cells added or moved, +60.7 ps setup at SS on placement wires, equivalence proved; not yet run on build r7's final database | open: not routed |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; ECO on build r7's final database: 335 cells added or moved, +60.7 ps setup into the new logic at SS on placement wires (block +32.0 ps), sign-off's `equiv`, `frozen` and `structure` pass | open: not routed |
 
 ## Status
 
@@ -89,9 +89,9 @@ Open:
   route_repair`) costs a full router pass and about 37 GB, and has not
   finished (`runs/route_repair_third.rst`). Threshold swaps (`make vt_swap`)
   move no wire and are in the chain to `final`.
-- The B0 ECO is sized and proved equivalent on build r7's global-route
-  database (`runs/b0_eco_trial.rst`), but not routed, so B0 has no sign-off
-  and no hand-off views. Sign-off runs only A0's twelve bench runs on the
+- The B0 ECO is sized, and proved equivalent and frozen-clean on build
+  r7's final database (`runs/b0_eco_trial.rst`), but not routed, so B0 has
+  no whole sign-off and no hand-off views. Sign-off runs only A0's twelve bench runs on the
   netlists; the eleven B0 runs were made on the RTL (`make b0_bench`).
 - The hand-off views (`make views`) were built from build r6 and have not
   been rebuilt from build r7.
