@@ -4,7 +4,7 @@
 
 BACKEND_COMMON := flow/corners.tcl flow/report_clocks.tcl flow/report_corners.tcl
 
-.PHONY: scan_stitch cts global_route route vt_swap route_repair final gds views
+.PHONY: scan_stitch cts global_route route route_continue vt_swap route_repair final gds views
 scan_stitch: $(BUILD_DIR)/4_1_scan_stitch.odb
 cts: $(BUILD_DIR)/4_2_cts.odb
 global_route: $(BUILD_DIR)/5_1_global_route.odb
@@ -20,18 +20,52 @@ $(eval $(call stage,5_1_global_route,4_2_cts.odb,global_route,$(BACKEND_COMMON))
 $(eval $(call stage,5_2_detail_route,5_1_global_route.odb,detail_route))
 $(eval $(call stage,6_final,5_3_vt_swap.odb,final,flow/check_supply.tcl))
 
-# The routed database's wires for the repair after detailed routing,
-# extracted in a session that writes no database.
-$(BUILD_DIR)/5_2_detail_route.spef: $(BUILD_DIR)/5_2_detail_route.odb flow/extract.tcl
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD_DIR)/logs/5_2_extract.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/5_2_extract.log; exit 1; }
+# ROUTED DATABASE
+# The database that threshold swaps, fill and GDS start from: the detailed
+# route (5_2_detail_route), or the repair after it (ROUTED=5_3_route_repair).
+ROUTED ?= 5_2_detail_route
+export ROUTED
+
+# A routed database's wires, extracted in a session that writes no database.
+$(BUILD_DIR)/5_2_detail_route.spef $(BUILD_DIR)/5_3_route_repair.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD_DIR)/logs/$*_extract.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/$*_extract.log; exit 1; }
+
+# DETAILED ROUTE, CONTINUED
+# A detailed route stopped for time leaves the database that the router
+# wrote after its last pass as 5_2_detail_route.odb. route_continue keeps
+# that as 5_2_detail_route_stopped.odb and routes on from it in new
+# sessions, to convergence, as flow/detail_route_continue.tcl says. Each
+# session that stops with DRT-1231 names a pin, whose net the next session
+# routes again; a stop for any other reason, or a ninth session, fails.
+REROUTE_TRIES := 8
+define continue_route
+	start=$$SECONDS; pins=$(BUILD_DIR)/$(3)_reroute_pins.txt; : > $$pins; \
+	for try in $$(seq $(REROUTE_TRIES)); do \
+	  log=$(BUILD_DIR)/logs/$(3)_route_$$try.log; \
+	  if CONTINUE_ODB=$(1) CONTINUE_OUT=$(2) REROUTE_NETS=$(4) REROUTE_PINS=$$pins \
+	     $(OPENROAD) flow/detail_route_continue.tcl > $$log 2>&1; then \
+	    echo "$(3): $$((SECONDS - start)) s in $$try sessions" | tee -a $(BUILD_DIR)/logs/stage_times.txt; \
+	    exit 0; \
+	  fi; \
+	  named=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$named" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "session $$try: DRT-1231 on $$named"; \
+	  echo "$$named" >> $$pins; \
+	done; \
+	echo "still DRT-1231 after $(REROUTE_TRIES) sessions"; exit 1
+endef
+
+route_continue: | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	test -f $(BUILD_DIR)/5_2_detail_route_stopped.odb || cp $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route_stopped.odb
+	$(call continue_route,$(BUILD_DIR)/5_2_detail_route_stopped.odb,$(BUILD_DIR)/5_2_detail_route.odb,5_2_continue,)
 
 # THRESHOLD SWAPS ON THE ROUTED WIRES
 # The last setup and hold misses are mended by swapping cells between the
 # LVT, RVT and SLVT flavours of one footprint, which leaves every wire in
 # place. It reads the routed database's SPEF.
-$(eval $(call stage,5_3_vt_swap,5_2_detail_route.odb,vt_swap,$(BACKEND_COMMON) $(BUILD_DIR)/5_2_detail_route.spef))
-$(BUILD_DIR)/5_3_vt_swap.stamp: $(BUILD_DIR)/5_2_detail_route.spef
+$(eval $(call stage,5_3_vt_swap,$(ROUTED).odb,vt_swap,$(BACKEND_COMMON) $(BUILD_DIR)/$(ROUTED).spef))
+$(BUILD_DIR)/5_3_vt_swap.stamp: $(BUILD_DIR)/$(ROUTED).spef
 
 # REPAIR AFTER ROUTING
 # The timing repair's edits by default; an ECO gives its own edit script.
@@ -42,28 +76,14 @@ export ECO_EDITS
 $(eval $(call stage,5_3_route_repair_placed,5_2_detail_route.odb,route_repair,$(BACKEND_COMMON) $(ECO_EDITS) $(BUILD_DIR)/5_2_detail_route.spef))
 $(BUILD_DIR)/5_3_route_repair_placed.stamp: $(BUILD_DIR)/5_2_detail_route.spef
 
-# The repaired placement is routed in one session, and again in a new one
-# for as long as the router stops with DRT-1231: each session's log names
-# the pins, whose nets the next session routes again too. A stop for any
-# other reason, or a ninth session, fails the stage.
-REROUTE_TRIES := 8
+# The repaired placement is routed to convergence, as a stopped route is
+# continued: the nets that the edits touched have no wires, and the router
+# works on the markers as well.
 $(BUILD_DIR)/5_3_route_repair.stamp: $(BUILD_DIR)/5_3_route_repair_placed.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/5_3_route_repair_placed.odb flow/route_repair_route.tcl $(FLOW_COMMON) $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD_DIR)/5_3_route_repair_placed.odb flow/detail_route_continue.tcl $(FLOW_COMMON) $(BACKEND_COMMON))
 
 $(BUILD_DIR)/5_3_route_repair.odb: $(BUILD_DIR)/5_3_route_repair.stamp | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	start=$$SECONDS; pins=$(BUILD_DIR)/5_3_reroute_pins.txt; : > $$pins; \
-	for try in $$(seq $(REROUTE_TRIES)); do \
-	  log=$(BUILD_DIR)/logs/5_3_route_repair_route_$$try.log; \
-	  if REROUTE_PINS=$$pins $(OPENROAD) flow/route_repair_route.tcl > $$log 2>&1; then \
-	    echo "5_3_route_repair: $$((SECONDS - start)) s in $$try sessions" | tee -a $(BUILD_DIR)/logs/stage_times.txt; \
-	    exit 0; \
-	  fi; \
-	  named=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-	  if [ -z "$$named" ]; then tail -20 $$log; exit 1; fi; \
-	  echo "session $$try: DRT-1231 on $$named"; \
-	  echo "$$named" >> $$pins; \
-	done; \
-	echo "still DRT-1231 after $(REROUTE_TRIES) sessions"; exit 1
+	$(call continue_route,$(BUILD_DIR)/5_3_route_repair_placed.odb,$@,5_3_route_repair,$(BUILD_DIR)/reports/5_3_rerouted_nets.txt)
 
 # The scan chain table is written with the stitched database, and again
 # when the tree's stage restitches the chains by leaf.

@@ -176,6 +176,6 @@ puts $handle [join $rerouted \n]
 close $handle
 
 # The placed database with its guides and access points;
-# flow/route_repair_route.tcl routes it, in as many sessions as DRT-1231
+# flow/detail_route_continue.tcl routes it, in as many sessions as DRT-1231
 # asks for.
 write_db $build_dir/5_3_route_repair_placed.odb

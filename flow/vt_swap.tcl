@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/$::env(ROUTED).odb
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set block [ord::get_db_block]
@@ -18,7 +18,7 @@ set_false_path -from [get_ports scan_en]
 # were not.
 proc read_wires {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/5_2_detail_route.spef
+    read_spef -corner $corner $::build_dir/$::env(ROUTED).spef
   }
 }
 read_wires

@@ -1,0 +1,213 @@
+# DRIVE REPAIR ON THE ROUTED WIRES
+# Edits for flow/route_repair.tcl (ECO_EDITS): the slew misses that the
+# routed wires leave, fixed at the driver, and nothing else. The session has
+# the slow and fast corners loaded with the routed SPEF, and the incremental
+# global route open.
+#
+# Causes, read on build r7's routed wires (runs/route_repair_drive.rst):
+# * Signal slew over the Liberty limit (320 ps): an INVx1 that drives a long
+#   wire (the clock mux's test_mode select, 165 um; inverters in front of
+#   rfreq_ output buffers, 86 um), and BUFx24 wire buffers with 82 and 87
+#   loads, which pass at SS and miss at FF.
+# * Clock slew over sign-off's 60 ps: a BUFx4 leaf-balancing delay buffer in
+#   front of a leaf of 29 flops, and leaf buffers of wide leaves.
+#
+# A driver is sized up within its family and threshold voltage until it has
+# at least twice the drive; a driver with no larger size is cloned, and the
+# clone takes the half of the loads on the far side of the loads' median.
+# Paths whose hold the new sizes take away are repaired with hold buffers
+# after the edits.
+
+set slew_margin 20
+set clock_slew_limit 60
+
+# ASAP7 names carry the drive after the last lower-case x: x1, x12f, xp5,
+# xp33, x1p5.
+proc drive_strength {master_name} {
+  if {![regexp {^[^x]+x([0-9]*)(p([0-9]+))?f?_ASAP7_75t_[A-Z]+$} $master_name -> whole - fraction]} {
+    error "no drive strength in the cell name $master_name"
+  }
+  if {$whole eq ""} {
+    set whole 0
+  }
+  if {$fraction eq ""} {
+    return $whole
+  }
+  return [expr {$whole + double("0.$fraction")}]
+}
+
+proc family_of {master_name} {
+  if {![regexp {^([^x]+)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master_name -> family vt]} {
+    error "no cell family in the cell name $master_name"
+  }
+  return [list $family $vt]
+}
+
+# The smallest size of the driver's family and flavour, kept out of no
+# list, with at least `factor` times its drive; "" when there is none.
+proc larger_master {master_name factor} {
+  lassign [family_of $master_name] family vt
+  set want [expr {[drive_strength $master_name] * $factor}]
+  set best ""
+  set best_strength 0
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_${vt}] {
+    set name [get_name $cell]
+    if {[lindex [family_of $name] 0] ne $family} continue
+    if {[get_property $cell dont_use]} continue
+    set strength [drive_strength $name]
+    if {$strength >= $want && ($best eq "" || $strength < $best_strength)} {
+      set best $name
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+proc driver_of {net} {
+  foreach pin [get_pins -of_objects $net -filter "direction==output"] {
+    return $pin
+  }
+  return ""
+}
+
+# PINS OVER THE LIMIT
+# The Liberty limit less the margin, at either corner.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# EDITS
+# Up to three rounds: a driver sized up once can still miss, since the
+# wire's own resistance stays. The routed SPEF still holds each net's wire.
+set block [ord::get_db_block]
+set resized 0
+set cloned 0
+proc repair_driver {driver_pin net_name} {
+  global block resized cloned
+  set inst [sta::sta_to_db_inst [$driver_pin instance]]
+  set driver [get_full_name $driver_pin]
+  if {[[$inst getMaster] isBlock]} {
+    puts "left: driver $driver of $net_name is not a standard cell"
+    return
+  }
+  set master [[$inst getMaster] getName]
+  set target [larger_master $master 2]
+  if {$target eq ""} {
+    set target [larger_master $master 1.01]
+    if {$target ne "" && [string match BUF* $master]} {
+      set target ""
+    }
+  }
+  if {$target ne ""} {
+    puts "resize [$inst getName] $master -> $target ($net_name)"
+    replace_cell [$driver_pin instance] $target
+    incr resized
+    return
+  }
+  # CLONE
+  # The loads beyond the median along the net's longer side go to a copy of
+  # the driver, fed from the driver's own input.
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[$iterm getAvgXY]]
+    }
+  }
+  set inputs [lmap iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue
+  }]
+  if {[llength $inputs] != 1 || [llength $loads] < 2} {
+    puts "left: driver $driver of $net_name has no larger size, [llength $inputs] inputs and [llength $loads] loads; only a buffer or inverter with two loads or more is cloned"
+    return
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 3}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 2 : 3}]
+  set sorted [lsort -integer -index $axis $loads]
+  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set clone_name "drive_clone_$cloned"
+  set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+  set clone_net [odb::dbNet_create $block "drive_clone_net_$cloned"]
+  if {$clone eq "NULL" || $clone_net eq "NULL"} {
+    error "could not create $clone_name"
+  }
+  [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $clone_net
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+    incr sum_x [lindex $load 2]
+    incr sum_y [lindex $load 3]
+  }
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  $clone setSourceType TIMING
+  puts "clone [$inst getName] -> $clone_name takes [llength $far] of [llength $loads] loads ($net_name)"
+  incr cloned
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach name [slew_violators [expr {320 - $slew_margin}]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "slew violator $name is neither a pin nor a port"
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "net [get_full_name $net] of $name has no driver"
+    }
+    dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
+  }
+  set_max_transition 320 [current_design]
+  set signal_count [dict size $drivers]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      set net [get_nets -of_objects $pin]
+      set driver [driver_of $net]
+      dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
+    }
+  }
+  puts "Round $round: signal nets over [expr {320 - $slew_margin}] ps: $signal_count;\
+    clock nets with a register's clock pin over $clock_slew_limit ps: [expr {[dict size $drivers] - $signal_count}]"
+  if {![dict size $drivers]} break
+  dict for {name entry} $drivers {
+    repair_driver {*}$entry
+  }
+}
+puts "Drive repair: $resized drivers sized up, $cloned cloned"
+if {$resized + $cloned == 0} {
+  error "drive repair made no edit"
+}
+
+# HOLD
+# A faster clock leaf launches its registers earlier; the hold misses that
+# leaves are repaired with the platform's hold buffers, as at global route.
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 1
+set_dont_use $dont_use_cells
