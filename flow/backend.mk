@@ -27,9 +27,12 @@ ROUTED ?= 5_2_detail_route
 export ROUTED
 
 # A routed database's wires, extracted in a session that writes no database.
+# The SPEF's date is blanked, because the stages after it are stamped by
+# content and a new extraction of the same wires must not rerun them.
 $(BUILD_DIR)/5_2_detail_route.spef $(BUILD_DIR)/5_3_route_repair.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(BUILD_DIR)/logs/$*_extract.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/$*_extract.log; exit 1; }
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 
 # DETAILED ROUTE, CONTINUED
 # A detailed route stopped for time leaves the database that the router
@@ -59,6 +62,7 @@ endef
 route_continue: | $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	test -f $(BUILD_DIR)/5_2_detail_route_stopped.odb || cp $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route_stopped.odb
 	$(call continue_route,$(BUILD_DIR)/5_2_detail_route_stopped.odb,$(BUILD_DIR)/5_2_detail_route.odb,5_2_continue,)
+	rm $(BUILD_DIR)/5_2_detail_route_stopped.odb
 
 # THRESHOLD SWAPS ON THE ROUTED WIRES
 # The last setup and hold misses are mended by swapping cells between the
@@ -68,10 +72,10 @@ $(eval $(call stage,5_3_vt_swap,$(ROUTED).odb,vt_swap,$(BACKEND_COMMON) $(BUILD_
 $(BUILD_DIR)/5_3_vt_swap.stamp: $(BUILD_DIR)/$(ROUTED).spef
 
 # REPAIR AFTER ROUTING
-# The timing repair's edits by default; an ECO gives its own edit script.
-# Either is placed with the old cells locked, and only the nets it touched
-# are routed again.
-ECO_EDITS ?= flow/route_repair_edits.tcl
+# The drive repair's edits by default (flow/route_repair_edits.tcl holds a
+# timing repair); an ECO gives its own edit script. Either is placed with
+# the old cells locked, and the nets it touched are routed again.
+ECO_EDITS ?= flow/route_repair_drive.tcl
 export ECO_EDITS
 $(eval $(call stage,5_3_route_repair_placed,5_2_detail_route.odb,route_repair,$(BACKEND_COMMON) $(ECO_EDITS) $(BUILD_DIR)/5_2_detail_route.spef))
 $(BUILD_DIR)/5_3_route_repair_placed.stamp: $(BUILD_DIR)/5_2_detail_route.spef

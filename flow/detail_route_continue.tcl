@@ -4,7 +4,8 @@
 # Makefile keeps as 5_2_detail_route_stopped.odb), or routes the nets that a
 # repair after routing left without wires (flow/route_repair.tcl, whose list
 # REROUTE_NETS names), and then works on every marker until the router
-# converges. CONTINUE_ODB in, CONTINUE_OUT out.
+# converges. CONTINUE_ODB in, CONTINUE_OUT out, and the reports named after
+# CONTINUE_OUT.
 #
 # The router reads the wires in the database as initial routing. Its
 # rip-up-all passes 0 to 2 then route only the nets without wires and never
@@ -19,6 +20,7 @@
 # left. The Makefile then names the pin in REROUTE_PINS, and the next
 # session routes that pin's net again from its guides.
 set build_dir [file normalize $::env(BUILD_DIR)]
+set stage [file rootname [file tail $::env(CONTINUE_OUT)]]
 read_db $::env(CONTINUE_ODB)
 set block [ord::get_db_block]
 
@@ -83,7 +85,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # SNAPSHOTS
 # As in flow/detail_route.tcl: the router writes its database after every
 # pass, and only the newest two are kept.
-set snapshot_dir [file normalize $build_dir/drt_snapshots_continued]
+set snapshot_dir [file normalize $build_dir/drt_snapshots_$stage]
 file delete -force $snapshot_dir
 file mkdir $snapshot_dir
 set cleaner [exec sh -c "while sleep 60; do ls -t $snapshot_dir/drt_iter*.odb 2>/dev/null | tail -n +3 | xargs -r rm -f; done" &]
@@ -93,7 +95,7 @@ cd $snapshot_dir
 # The access points stored in the database are the ones the wires were
 # routed to (the first session's, or those flow/route_repair.tcl stored).
 set status [catch {
-  detailed_route -output_drc $build_dir/reports/5_2_route_continued_drc.rpt \
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt \
     -no_pin_access -verbose 1
 } message]
 cd $work_dir
@@ -103,7 +105,7 @@ if {$status} {
 }
 set_debug_level DRT snapshot 0
 
-check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
+check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
 set markers [detailed_route_num_drvs]
 puts "Router violations after the continued detailed route: $markers"
 write_db $::env(CONTINUE_OUT)

@@ -4,7 +4,7 @@
 # the slow and fast corners loaded with the routed SPEF, and the incremental
 # global route open.
 #
-# Causes, read on build r7's routed wires (runs/route_repair_drive.rst):
+# Causes, read on build r7's routed wires (runs/closure_r8.rst):
 # * Signal slew over the Liberty limit (320 ps): an INVx1 that drives a long
 #   wire (the clock mux's test_mode select, 165 um; inverters in front of
 #   rfreq_ output buffers, 86 um), and BUFx24 wire buffers with 82 and 87
@@ -53,7 +53,13 @@ proc larger_master {master_name factor} {
   foreach cell [get_lib_cells */${family}x*_ASAP7_75t_${vt}] {
     set name [get_name $cell]
     if {[lindex [family_of $name] 0] ne $family} continue
-    if {[get_property $cell dont_use]} continue
+    set kept_out 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set kept_out 1
+      }
+    }
+    if {$kept_out} continue
     set strength [drive_strength $name]
     if {$strength >= $want && ($best eq "" || $strength < $best_strength)} {
       set best $name
@@ -145,6 +151,7 @@ proc repair_driver {driver_pin net_name} {
   if {$clone eq "NULL" || $clone_net eq "NULL"} {
     error "could not create $clone_name"
   }
+  $clone_net setSigType [$net getSigType]
   [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
   foreach iterm [$clone getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -172,15 +179,17 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [slew_violators [expr {320 - $slew_margin}]] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "slew violator $name is neither a pin nor a port"
+      if {[get_ports -quiet $name] eq ""} {
+        error "slew violator $name is neither a pin nor a port"
+      }
+      puts "left: port $name, whose slew the port's own buffer sets"
+      continue
     }
     set net [get_nets -of_objects $pin]
     set driver [driver_of $net]
     if {$driver eq ""} {
-      error "net [get_full_name $net] of $name has no driver"
+      puts "left: net [get_full_name $net] of $name, driven from a port"
+      continue
     }
     dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
   }
