@@ -192,6 +192,47 @@ for {set round 0} {$round < 6 && [llength $active]} {incr round} {
   }
 }
 
+# FLOPS ON HOLD MISSES
+# A hold miss that the rounds above leave at FF gets its launching flop one
+# flavour slower, for a longer clock to output. The swaps are kept only if
+# the worst hold slack rises and the worst setup slack stays at or above
+# the smaller of where it stood and its target. Build r8 left one such miss
+# (-0.6 ps) behind a lane 3 leaf buffer sized up for clock slew.
+lassign [worst_slacks] setup_before hold_before
+if {$hold_before < 0} {
+  set flops {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    if {[catch {get_full_name [get_cells -of_objects [lindex [[$path_end path] pins] 0]]} name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set master [[$inst getMaster] getName]
+    lassign [flavour $master] base vt
+    set slower [dict get {SL L L R R {}} $vt]
+    if {$slower eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$slower] eq ""} continue
+    dict set flops $name [list $master ${base}_ASAP7_75t_$slower]
+  }
+  dict for {name masters} $flops {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
+  }
+  read_wires
+  lassign [worst_slacks] setup_after hold_after
+  puts [format "flop swaps on hold misses: %d flops, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    [dict size $flops] $hold_before $hold_after $setup_before $setup_after]
+  if {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_target)} {
+    dict for {name masters} $flops {
+      if {![dict exists $swaps $name]} {
+        dict set swaps $name [lindex $masters 0]
+      }
+    }
+  } else {
+    dict for {name masters} $flops {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 0]] 0]
+    }
+    puts "flop swaps taken back"
+  }
+}
+
 set counts {}
 dict for {name master} $swaps {
   set now [[[$block findInst $name] getMaster] getName]
