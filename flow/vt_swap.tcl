@@ -203,9 +203,22 @@ if {$hold_before < 0} {
   set flops {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
                       -endpoint_path_count 1 -slack_max 0] {
-    if {[catch {get_full_name [get_cells -of_objects [lindex [[$path_end path] pins] 0]]} name]} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    # The path's pins run from the clock source through the tree, so the
+    # launching flop is the first register, other than a clock gate, whose
+    # output the path leaves by.
+    set inst NULL
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {get_full_name [get_cells -of_objects $pin]} name]} continue
+      set candidate [$block findInst $name]
+      if {$candidate eq "NULL"} continue
+      set master [$candidate getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set inst $candidate
+        break
+      }
+    }
+    if {$inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
     lassign [flavour $master] base vt
     set slower [dict get {SL L L R R {}} $vt]
