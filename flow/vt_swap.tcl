@@ -204,16 +204,13 @@ if {$hold_before < 0} {
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
                       -endpoint_path_count 1 -slack_max 0] {
     # The path's pins run from the clock source through the tree, so the
-    # launching flop is the first register, other than a clock gate, whose
-    # output the path leaves by.
+    # launching flop is the first flop whose output the path leaves by.
     set inst NULL
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       if {[catch {get_full_name [get_cells -of_objects $pin]} name]} continue
       set candidate [$block findInst $name]
-      if {$candidate eq "NULL"} continue
-      set master [$candidate getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      if {$candidate ne "NULL" && [regexp {^(SDF|DFF|ASYNC_DFF)} [[$candidate getMaster] getName]]} {
         set inst $candidate
         break
       }
