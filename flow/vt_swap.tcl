@@ -208,9 +208,10 @@ if {$hold_before < 0} {
     set inst NULL
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
-      if {[catch {get_full_name [get_cells -of_objects $pin]} name]} continue
-      set candidate [$block findInst $name]
-      if {$candidate ne "NULL" && [regexp {^(SDF|DFF|ASYNC_DFF)} [[$candidate getMaster] getName]]} {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set candidate [sta::sta_to_db_inst $cell]
+      if {[regexp {^(SDF|DFF|ASYNC_DFF)} [[$candidate getMaster] getName]]} {
         set inst $candidate
         break
       }
@@ -220,10 +221,10 @@ if {$hold_before < 0} {
     lassign [flavour $master] base vt
     set slower [dict get {SL L L R R {}} $vt]
     if {$slower eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$slower] eq ""} continue
-    dict set flops $name [list $master ${base}_ASAP7_75t_$slower]
+    dict set flops [$inst getName] [list $master ${base}_ASAP7_75t_$slower $cell]
   }
   dict for {name masters} $flops {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
+    replace_cell [lindex $masters 2] [lindex [get_lib_cells */[lindex $masters 1]] 0]
   }
   read_wires
   lassign [worst_slacks] setup_after hold_after
@@ -237,7 +238,7 @@ if {$hold_before < 0} {
     }
   } else {
     dict for {name masters} $flops {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 0]] 0]
+      replace_cell [lindex $masters 2] [lindex [get_lib_cells */[lindex $masters 0]] 0]
     }
     puts "flop swaps taken back"
   }
