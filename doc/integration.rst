@@ -52,14 +52,13 @@ because with both corners loaded the fast model takes the slow clock-to-output
 and hides hold misses at the level above. The models are written with ideal
 port transitions, so the level above adds its own drivers once.
 
-These are A0's views, built from build r6 (flow 2476b64,
-``runs/closure_rebuild.rst``), whose sign-off run ended in SIGNOFF OPEN, so
-A0 is not signed off. Its routed database is the detailed router's
-snapshot after pass 9 with 1,066 violations left, so its parasitics and
-timing models are close to, but not, those of a clean route. The pin order
-is the one below. The B0 ECO database and its views are not built yet. B0
-will share A0's abstract and pin order, and its netlist, layout, parasitics
-and timing models will be its own.
+These are A0's views, built from build r8 (``runs/closure_r8.rst``), whose
+detailed route converged with no router violation, in its last form: the
+database on which one more flop was swapped to RVT for a hold miss at FF.
+Its sign-off state is given in the README; A0 is not signed off. The B0 ECO database is placed
+but not routed, and has no views yet. B0 will share A0's abstract and pin
+order, and its netlist, layout, parasitics and timing models will be its
+own.
 
 Pin order
 ---------
@@ -167,10 +166,10 @@ register and its wire to the pin, and sign-off times setup and hold at each
 port register at every corner, so the budgets call for no skew figure
 tighter than sign-off's.
 
-Build r7's sign-off (``runs/closure_r7.rst``) measured the port registers
-within 15.8 ps of the mean at SS, 18.8 ps at TT and 20.8 ps at FF, and a mean
-clock arrival of 423.3 ps at SS, 310.6 ps at TT and 247.5 ps at FF. Build
-r6's read 29.4, 26.2 and 24.8 ps around 447.6, 330.6 and 265.7 ps. A later
+Build r8's sign-off (``runs/closure_r8.rst``) measured the port registers
+within 16.6 ps of the mean at SS, 19.4 ps at TT and 21.5 ps at FF, and a mean
+clock arrival of 423.4 ps at SS, 310.7 ps at TT and 247.6 ps at FF. Build
+r7's read 15.8, 18.8 and 20.8 ps around 423.3, 310.6 and 247.5 ps. A later
 build's insertion delay is in its own timing models.
 
 B0 keeps A0's tree. The flops that it adds join existing clock leaves.

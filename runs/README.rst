@@ -369,6 +369,26 @@ Each run's record is the file named in the last column.
      -
      -
      - b0_eco_trial.rst
+   * - Build r8, drive repair and continued route from build r7's pass-1 wires
+     - 3e5ceb6
+     - detailed route, converged
+     - +1.1 (extracted, before the swaps)
+     - 0.0
+     - -0.6 fast, +14.7 slow
+     - 0
+     - 0 router violations
+     -
+     - closure_r8.rst
+   * - Build r8, threshold swaps, final, sign-off
+     - 3e5ceb6
+     - sign-off (SIGNOFF FAIL: clocks; slack open)
+     - +10.3
+     - 0.0
+     - -0.56 fast (+0.03 after one more flop swap, slack alone), +14.7 slow
+     - 0
+     - 0 router violations, no DRC marker
+     - 15,760
+     - closure_r8.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

@@ -445,3 +445,31 @@ b0_odb=5_3_b0_eco_placed.odb``)::
 
 Not run on this database: the route (``make b0_route``), ``gatesim`` and
 every other sign-off check.
+
+Build r8's final A0 database
+----------------------------
+
+The same patch and stage ran on build r8's final database (the converged
+route, ``closure_r8.rst``, build folder ``r8h``) with ``B0_ECO_ROUTE=0``
+and 4 threads beside A0's sign-off (``B0_DIR=build/b0r8``)::
+
+   worst slack max -503.9      (before the repair)
+   worst slack max 32.0        (after)
+   worst slack min 0.1
+   PASS eco_count: 335 cells added or moved, limit 400
+
+``eco_count`` read 328 cells added, 7 moved, 39 resized and 435 removed,
+the same as on build r7. The hold figure fell from +5.1 to +0.1 ps: the
+worst path now ends in slot B position 0 (``out_data_b[42]`` to
+``part[42]``), whose clock leaf build r8's drive repair split in two. It is
+on placement wires. Sign-off on the placed database::
+
+   PASS  structure    6 of 6 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  frozen       6 of 6 items passed, 308 s
+           note: clock_tree: frozen.except allows 106 changes
+
+Not run on this database: the route (``make b0_route``), ``gatesim`` and
+every other sign-off check. The B0 route was not started; routed like
+A0's repair, with ``flow/detail_route_continue.tcl``, its first pass alone
+would take about 40 minutes.

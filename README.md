@@ -10,44 +10,52 @@ the results in two 64x256 SRAMs and writes them back on the register file's
 at 800 MHz on an L-shaped outline whose northeast quarter belongs to the FMA
 multiplier array, and it is placed 528 times on the chip.
 
-![Build r7 final database, cells coloured by unit](runs/layout_units_r7_final.png)
+![Build r8 final database, cells coloured by unit](runs/layout_units_r8_final.png)
 
 ## Targets and results
 
-The figures come from build r7: the frozen RTL of commit 3e5ceb6
-(synthesized with `-nofsm`) built with the flow of commit 17cb978 from
-synthesis to GDS, and one whole sign-off run on it (`signoff run
-signoff/tulear_sfu.toml --record`, `runs/signoff.csv`). Its detailed route
-did not converge in the time there was: it was stopped in its third pass,
-and the snapshot after pass 1, with 6,589 violations, stood in for the
-routed database (`runs/closure_r7.rst`). The sign-off run ended in SIGNOFF
-FAIL only because `signoff/pending` still held build r6's row for `slack`,
-which now passes, so the row matched nothing. That row is gone, and every
-check that failed (routing, drc, lvs, clocks, electrical) stands in
-`signoff/pending`.
+The figures come from build r8 and one whole sign-off run on it (`signoff
+run signoff/tulear_sfu.toml --record`, `runs/signoff.csv`). Build r8 is
+build r7 (the frozen RTL of commit 3e5ceb6, synthesized with `-nofsm`, and
+the flow of commit 17cb978) up to its detailed route's database after pass
+1, then a drive repair on those wires for slew and clock slew, a detailed
+route continued from them to convergence with no violation left, threshold
+swaps and the final database (`runs/closure_r8.rst`). The repair and the
+route ran with the flow of commit 289b6f4, threshold swaps with that of
+commit 231186e, and the one more flop swap after the run with f45e83d. It was not rebuilt from RTL in one run, and `make
+signoff` has not been run on a clean checkout.
 
-Nothing is signed off.
+Nothing is signed off. The whole sign-off run on build r8 ended in SIGNOFF
+FAIL: 26 checks pass, among them routing (no violation, no open, no short),
+DRC (258 rules, no marker), LVS, electrical (no slew or capacitance miss),
+function, equivalence, IR and power. Two miss. `slack` misses hold by 0.56
+ps at FF on one lane 3 path and stood in `signoff/pending`; `clocks` misses
+clock slew on one lane 3 leaf (89.5 ps at TT against 60) and had no pending
+row when the run started, which is why the verdict is FAIL and not OPEN. It
+stands there now. The threshold-swap stage was fixed after the run: on its
+output (one flop swapped to RVT) sign-off's `slack` check alone passes, with
+hold +0.03 ps at FF, but the whole run was not repeated on that database.
 
-| Target | Build r7 | Status |
+| Target | Build r8 | Status |
 | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +15.6 ps at SS after 9 threshold swaps on the routed wires (-1.4 ps before them); +240.5 ps at TT, +321.3 ps at FF | met (sign-off `slack`, setup) |
-| Hold at every corner, 10 ps uncertainty | +3.7 ps at SS, +3.4 ps at TT, +1.7 ps at FF | met (sign-off `slack`, hold) |
-| Skew at port registers within 5% of the period (62.5 ps) | 15.8 ps at SS, 18.8 ps at TT, 20.8 ps at FF (1,831 port registers) | met (sign-off `clocks`) |
-| Clock slew (sign-off's 60 ps at TT) | 69.3 ps on 36 clock pins (worst write port `stage2[246]`, a leaf of 29 flops behind a BUFx4 delay buffer) | open |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +10.3 ps at SS after 9 threshold swaps on the routed wires (+1.1 ps before them); +240.9 ps at TT, +321.2 ps at FF | met (sign-off `slack`, setup) |
+| Hold at every corner, 10 ps uncertainty | +14.7 ps at SS, +6.9 ps at TT; -0.56 ps at FF on one lane 3 path, +0.03 ps after one more flop swap (`slack` alone) | open |
+| Skew at port registers within 5% of the period (62.5 ps) | 16.6 ps at SS, 19.4 ps at TT, 21.5 ps at FF (1,831 port registers) | met (sign-off `clocks`) |
+| Clock slew (sign-off's 60 ps at TT) | 89.5 ps on 10 clock pins of one lane 3 leaf (11 flops over 27 x 50 um on 90 um of wire) | open |
 | Scan shift 100 MHz on `tclk` | setup +6.46 ns at SS; hold as in `func`; every chain shifts in simulation of the final netlist | met |
 | Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival | met as constraints (sign-off `sdc`, `constrained`, `exceptions`) |
 | One single-source warp instruction every 8 cycles | 8.000 cycles per instruction; 8.000 with FMA in three cycles of four | met (sign-off `goals`, bench `test=workload`, `test=fma75`) |
 | FMA result to write-port pins in at most 3 cycles | exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output | met |
 | Starting utilization 50% of the area left by macros and halos | 48.1% | met (`make check`, 2 points either side) |
-| SLVT at most 32% of cells | 10.8% (12,439 of 114,971) | met |
+| SLVT at most 32% of cells | 10.8% (12,441 of 114,981) | met |
 | Static IR drop at most 3% per rail | 1.97% VDD, 1.92% VSS at 104.1 mW | met (sign-off `ir`) |
 | Outline within 47,500 um2 | 47,471 um2 | met |
-| Slew at most 320 ps | 14 pins over at SS (worst 415 ps), 26 at FF (worst 333 ps) | open |
-| About 48,000 cells | 114,971 (15,756 um2) | missed; see below |
+| Slew at most 320 ps | no pin over at any corner (worst 299.7 ps at SS) | met (sign-off `electrical`) |
+| About 48,000 cells | 114,981 (15,760 um2) | missed; see below |
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
-| Routing, DRC, LVS | 6,589 router violations left after pass 1 (none Rect Only), 247 spacing and bend errors, 330 shorts | open |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; ECO on build r7's final database: 335 cells added or moved, +60.7 ps setup into the new logic at SS on placement wires (block +32.0 ps), sign-off's `equiv`, `frozen` and `structure` pass | open: not routed |
+| Routing, DRC, LVS | no router violation, open or short; no DRC marker in 258 rules; LVS passes | met (sign-off `routing`, `drc`, `lvs`) |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; ECO on build r8's final database: 335 cells added or moved, +32.0 ps setup and +0.1 ps hold on placement wires, sign-off's `equiv`, `frozen` and `structure` pass | open: not routed |
 
 ## Status
 
@@ -56,48 +64,38 @@ reference model with measured accuracy, both Murphi models (`make model`),
 the full RTL (frozen), the self-checking testbench (twelve runs, coverage and
 mutants pass), the constraints of both modes, the flow from RTL to GDS on the
 L-shaped outline with a database after each stage, and the project's own
-checks with their bad inputs (all pass on build r7). On build r7, the
-sign-off run passed 22 checks, among them function, equivalence,
-structure, placement, size, grid, macros, parasitics, corners, power, IR,
-SDC and goals, and setup and hold at every corner within `slack`.
+checks with their bad inputs. Build r8 is the first database whose detailed
+route converged with no router violation; the repair on routed wires and
+the continued route (`make route_repair`) ran in one session of 2 h 20 min.
 
 Open:
 
-- Detailed routing does not converge in one session. Build r7's first two
-  passes took 45 and 65 minutes on this machine (25 and 33 on build r6's),
-  and the route was stopped in its third pass with 6,589 violations after
-  pass 1. None of them is Rect Only: the spacing-only trunk rule removed the
-  1,038 markers that build r6's double-width trunks had left for good, and
-  sign-off's DRC no longer finds width errors on M4 to M7. What remains are
-  the markers of an early pass (the router works on them from pass 3), and
-  sign-off's DRC and LVS read them as 247 spacing and bend errors and 330
-  shorts. A routed database needs one uninterrupted route of about four
-  hours here, then sign-off.
-- Slew: 14 pins over 320 ps at SS and 26 at FF. The worst is the clock
-  mux's select input, driven by an INVx1 165 um away on `test_mode`, a net
-  held constant by case analysis in both modes that the flow's repair does
-  not buffer; the others are output buffers of `rfreq_` ports 86 um from
-  their arbiter flops' INVx1 drivers. Build r6's mux stood at the west
-  edge by its clock pins; the next build should fix it there.
-- Clock slew reaches 69.3 ps at TT on 36 clock pins, against 60. The 35 um
-  cluster limit, set for build r6's one wide leaf, made the tree builder
-  choose clusters of up to 30 sinks, and the leaf balancing then put BUFx4
-  delay buffers in front of such leaves (the worst drives 29 write port
-  flops over 20 by 23 um). The next build needs a cluster size limit with
-  the diameter, and delay buffers sized to the leaf they drive.
-- The repair on routed wires that moves or adds cells (`make
-  route_repair`) costs a full router pass and about 37 GB, and has not
-  finished (`runs/route_repair_third.rst`). Threshold swaps (`make vt_swap`)
-  move no wire and are in the chain to `final`.
-- The B0 ECO is sized, and proved equivalent and frozen-clean on build
-  r7's final database (`runs/b0_eco_trial.rst`), but not routed, so B0 has
-  no whole sign-off and no hand-off views. Sign-off runs only A0's twelve bench runs on the
+- Hold at FF: one lane 3 path (`scale_q5[9]` to `scale_q6[9]`) misses
+  by 0.56 ps on build r8. Its capturing flop sits on the leaf of the next
+  item. The threshold-swap stage now swaps the launching flop to RVT, and
+  sign-off's `slack` check alone then passes (+0.03 ps at FF, a thin
+  margin); a whole sign-off run on that database is the next step.
+- Clock slew: the lane 3 gate 6 leaf (11 flops over 27 by 50 um) reads
+  89.5 ps at TT. The drive repair sized its buffer to BUFx24 on the old
+  wires, judged at SS, and the continued route rerouted the leaf net on 90
+  um. A wide leaf needs splitting in the tree, not a bigger driver, and the
+  repair needs to judge clock nets after their reroute.
+- `make signoff` has not been run on a clean checkout. Build r8 was made
+  stage by stage: build r7's stages up to its route's pass-1 database
+  (flow 17cb978), the drive repair and continued route (flow 289b6f4), and
+  threshold swaps and the final database from flow 231186e. A clean
+  rebuild would run one detailed route from global routing instead, which
+  takes over four hours here; a first session that ends after pass 2,
+  followed by a continued one, is the likely way and has not been tried.
+- The B0 ECO on build r8's final database is placed and sized (335 cells
+  added or moved, limit 400) and passes sign-off's `equiv`, `frozen` and
+  `structure`, but is not routed, so B0 has no whole sign-off and no
+  hand-off views. Sign-off runs only A0's twelve bench runs on the
   netlists; the eleven B0 runs were made on the RTL (`make b0_bench`).
-- The hand-off views (`make views`) were built from build r6 and have not
-  been rebuilt from build r7.
-- `make signoff` has not been run on a clean checkout; build r7 was made
-  stage by stage, with the routing snapshot standing in for the routed
-  database.
+- The threshold-swap stage looks cells up by the timer's name, which
+  misses every cell whose name holds a bus index (the flop step now takes
+  the database instance from the timer). Its cell rounds have therefore
+  only swapped cells without one; this is not fixed.
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
   ceiling of the locked limits' comment. The size check passes it at 1.5
   times its measure. The four lanes hold about 72,000 cells; a smaller
@@ -107,8 +105,10 @@ Open:
   slot-bit and one credit-rotation mutant survive (`runs/bench_mutants.rst`).
 - The B0 picker computes its window check in the pick cycle from the
   candidate's registered counts and live bits, where the specification asks
-  for the check a cycle ahead from flops. This loop is B0's worst path on
-  placement wires (+60.7 ps at SS).
+  for the check a cycle ahead from flops.
+- CI took 21 minutes on a clean clone with an empty HOME (7 passed, 0
+  failed), against the 20 aimed at, with a threshold-swap run beside it;
+  the early sign-off now runs beside detailed placement.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
@@ -129,8 +129,9 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `global_place`, `place` | the flow up to detailed placement, each stage saving a database in `build/tulear_sfu/` |
-| `make scan_stitch`, `cts`, `global_route`, `route`, `vt_swap`, `final`, `gds` | the stages after placement and the GDS, each saving a database; `vt_swap` mends the last setup and hold misses on the routed wires by threshold swaps, which move no wire |
-| `make route_repair` | timing repair (or the edits that `ECO_EDITS` names) on the extracted wires of the routed database with unchanged cells locked, then rerouting of the touched nets (no run has finished; not in the chain to `final`) |
+| `make scan_stitch`, `cts`, `global_route`, `route`, `vt_swap`, `final`, `gds` | the stages after placement and the GDS, each saving a database; `vt_swap` mends the last setup and hold misses on the routed wires by threshold swaps, which move no wire, and `ROUTED` names the routed database it starts from |
+| `make route_repair` | the drive repair (or the edits that `ECO_EDITS` names) on the extracted wires of the routed database with unchanged cells locked, then a detailed route continued from the routed wires to convergence; `make final ROUTED=5_3_route_repair` takes it on to threshold swaps, fill and GDS |
+| `make route_continue` | continues a detailed route that was stopped for time, from the router's database after its last pass |
 | `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
 | `make backend_checks` | scan shift and four-state simulations of the final netlist, target checks, IR drop |
 | `make own_check_faults` | each own check on the final views and on a bad input made from them, which it must fail |
