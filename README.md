@@ -22,8 +22,9 @@ the flow of commit 17cb978) up to its detailed route's database after pass
 route continued from them to convergence with no violation left, threshold
 swaps and the final database (`runs/closure_r8.rst`). The repair and the
 route ran with the flow of commit 289b6f4, threshold swaps with that of
-commit 231186e, and the one more flop swap after the run with f45e83d. It was not rebuilt from RTL in one run, and `make
-signoff` has not been run on a clean checkout.
+commit 231186e, and the one more flop swap after the run with f45e83d. It
+was not rebuilt from RTL in one run, and `make signoff` has not been run on
+a clean checkout.
 
 Nothing is signed off. The whole sign-off run on build r8 ended in SIGNOFF
 FAIL: 26 checks pass, among them routing (no violation, no open, no short),
