@@ -268,3 +268,6 @@ Own checks on ``r8h`` (``tests/own_checks/run.sh``, 4 threads): scan shift
 through all 16 chains, four-state after reset and the target checks pass,
 and each fails on its bad inputs (10 of 10 cases as expected). The
 hand-off views (``make views``) were built from ``r8h`` and ``r8i``.
+
+The unit picture ``layout_units_r8_final.png`` (``make unit_picture``) is
+drawn from ``r8h``'s final database.
