@@ -107,9 +107,10 @@ Open:
 - The B0 picker computes its window check in the pick cycle from the
   candidate's registered counts and live bits, where the specification asks
   for the check a cycle ahead from flops.
-- CI took 21 minutes on a clean clone with an empty HOME (7 passed, 0
-  failed), against the 20 aimed at, with a threshold-swap run beside it;
-  the early sign-off now runs beside detailed placement.
+- CI: on a clean clone with an empty HOME it passed (7 passed, 0 failed)
+  in 19 minutes with the machine otherwise idle, and in 21 minutes beside a
+  threshold-swap run; the early sign-off now runs beside detailed
+  placement. Synthesis and placement are most of it.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
