@@ -49,8 +49,18 @@ Every view is built by ``make`` from the repository, in ``build/tulear_sfu/``.
 
 Each timing model is written in a session that holds only its own corner,
 because with both corners loaded the fast model takes the slow clock-to-output
-and hides hold misses at the level above. The models are written with ideal
-port transitions, so the level above adds its own drivers once.
+and hides hold misses at the level above. The models are written from a copy
+of the functional constraints without their ``set_driving_cell``, so the level
+above adds its own drivers once. Up to build r9's first views the models were
+written with ``set_input_transition 0`` over the driving cell, which OpenSTA
+does not undo: the clock port's BUFx4 stood in every arc. Against those
+first models, build r9's slow model written again without the driver has
+every clock-to-output arc 26.1 ps shorter, setup arcs 14 to 21 ps longer and
+hold arcs 16 to 22 ps shorter (a comparison of the two files' tables, mean
+of each table). The first models thus showed the outputs 26 ps late, which
+hides hold misses at the receivers above, and asked for up to 22 ps more
+hold at the inputs than the block needs. A0's models of build r9
+were written again with the corrected script.
 
 These are A0's views, built from build r9 (``runs/closure_r9.rst``), whose
 whole sign-off run passes. The B0 views are built by the same rules in the

@@ -18,10 +18,29 @@ read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-source flow/read_constraints.tcl
-read_spef $build_dir/tulear_sfu.spef
 
-# The port drivers of the block's own SDC would be counted into every arc
-# of the model, so the ports are driven ideally here.
-set_input_transition 0 [all_inputs]
+# CONSTRAINTS WITHOUT PORT DRIVERS
+# The functional SDC's set_driving_cell would be counted into every arc of
+# the model: the clock port's BUFx4 into each clock-to-output and check arc,
+# which the level above then counts a second time with its own driver. In
+# OpenSTA neither set_input_transition nor set_drive undoes a driving cell
+# (tried on a two-cell netlist: the port kept the BUFx4's 12.8 ps slew), so
+# the model is written from a copy of the SDC without that command.
+set handle [open constraints/tulear_sfu_func.sdc]
+set sdc [read $handle]
+close $handle
+set count [regsub -all -line {^set_driving_cell .*$} $sdc {# set_driving_cell left out of the timing model} sdc]
+if {$count != 1} {
+  error "expected one set_driving_cell line in the functional SDC, found $count"
+}
+set model_sdc $build_dir/timing_model_$corner.sdc
+set handle [open $model_sdc w]
+puts -nonewline $handle $sdc
+close $handle
+tee -variable sdc_log [list read_sdc $model_sdc]
+set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing).*$} $sdc_log]
+if {[llength $unmatched]} {
+  error "SDC names that match nothing:\n[join $unmatched \n]"
+}
+read_spef $build_dir/tulear_sfu.spef
 write_timing_model -library_name tulear_sfu_$corner $build_dir/tulear_sfu_$corner.lib
