@@ -351,8 +351,13 @@ when the ECO is built.
      -
      - 377
 
-The picker keeps its one-cycle loop because the B0 candidate check is computed
-a cycle ahead from flops, as the class eligibility is in A0. In B0 only the
+The picker keeps its one-cycle loop because the B0 candidate's selection and
+live-beat counts are registered a cycle ahead, as the class eligibility is in
+A0; the check itself (the window of the registered counts against both slots
+and the write reservations) is computed in the pick cycle from those flops and
+the reservation registers. It is the longest path of the B0 picker: the
+counts' decode, the reservation check and the pick's fan-out to the sixteen
+collectors. In B0 only the
 round-robin-first ready collector is checked, with its own window, and only it
 can be picked in that cycle. The class check cannot stand in for the others,
 because a shorter window completes its halves earlier than the class's write

@@ -163,23 +163,43 @@ $(B0_DIR)/5_4_b0_route.odb: $(B0_DIR)/5_3_b0_eco_placed.odb flow/detail_route_co
 	$(call continue_route,$<,$@,5_4_b0_route,,$(B0_DIR))
 
 # B0 TAIL
-# From the route on, B0 takes A0's own stages: extraction, threshold swaps
-# on the extracted wires, then fill and supplies (flow/final.tcl), in the
-# B0 folder.
-$(B0_DIR)/5_4_b0_route.spef: $(B0_DIR)/5_4_b0_route.odb flow/extract.tcl
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ BUILD_DIR=$(B0_DIR) $(OPENROAD) flow/extract.tcl > $(B0_DIR)/logs/5_4_b0_extract.log 2>&1 \
-	  || { tail -20 $(B0_DIR)/logs/5_4_b0_extract.log; exit 1; }
+# From the route on, B0 takes A0's own stages: extraction, a repair round
+# on the extracted wires (flow/route_repair.tcl with eco/b0_repair_edits.tcl,
+# sizes and hold buffers only) whose touched nets are routed again, then
+# threshold swaps and fill and supplies (flow/final.tcl), in the B0 folder.
+$(B0_DIR)/5_4_b0_route.spef $(B0_DIR)/5_5_b0_repair.spef: $(B0_DIR)/%.spef: $(B0_DIR)/%.odb flow/extract.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ BUILD_DIR=$(B0_DIR) $(OPENROAD) flow/extract.tcl > $(B0_DIR)/logs/$*_extract.log 2>&1 \
+	  || { tail -20 $(B0_DIR)/logs/$*_extract.log; exit 1; }
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 
-$(B0_DIR)/5_3_vt_swap.odb: $(B0_DIR)/5_4_b0_route.odb $(B0_DIR)/5_4_b0_route.spef flow/vt_swap.tcl $(FLOW_COMMON) $(BACKEND_COMMON)
-	BUILD_DIR=$(B0_DIR) ROUTED=5_4_b0_route $(OPENROAD) flow/vt_swap.tcl > $(B0_DIR)/logs/5_5_b0_vt_swap.log 2>&1 \
-	  || { tail -20 $(B0_DIR)/logs/5_5_b0_vt_swap.log; exit 1; }
+B0_REPAIR_EDITS := eco/b0_repair_edits.tcl
+.PHONY: b0_repair
+b0_repair: $(B0_DIR)/5_5_b0_repair.odb
+
+$(B0_DIR)/5_5_b0_repair_placed.odb: $(B0_DIR)/5_4_b0_route.odb $(B0_DIR)/5_4_b0_route.spef flow/route_repair.tcl \
+    $(B0_REPAIR_EDITS) $(FLOW_COMMON) $(BACKEND_COMMON)
+	BUILD_DIR=$(B0_DIR) ECO_BASE=5_4_b0_route ECO_STAGE=5_5_b0_repair ECO_EDITS=$(B0_REPAIR_EDITS) \
+	  $(OPENROAD) flow/route_repair.tcl > $(B0_DIR)/logs/5_5_b0_repair_placed.log 2>&1 \
+	  || { tail -20 $(B0_DIR)/logs/5_5_b0_repair_placed.log; exit 1; }
+
+$(B0_DIR)/5_5_b0_repair.odb: $(B0_DIR)/5_5_b0_repair_placed.odb flow/detail_route_continue.tcl
+	$(call continue_route,$<,$@,5_5_b0_repair,$(B0_DIR)/reports/5_5_b0_repair_rerouted_nets.txt,$(B0_DIR))
+
+$(B0_DIR)/5_3_vt_swap.odb: $(B0_DIR)/5_5_b0_repair.odb $(B0_DIR)/5_5_b0_repair.spef flow/vt_swap.tcl $(FLOW_COMMON) $(BACKEND_COMMON)
+	BUILD_DIR=$(B0_DIR) ROUTED=5_5_b0_repair $(OPENROAD) flow/vt_swap.tcl > $(B0_DIR)/logs/5_6_b0_vt_swap.log 2>&1 \
+	  || { tail -20 $(B0_DIR)/logs/5_6_b0_vt_swap.log; exit 1; }
 
 $(B0_DIR)/6_final.odb: $(B0_DIR)/5_3_vt_swap.odb flow/final.tcl flow/check_supply.tcl $(FLOW_COMMON)
 	BUILD_DIR=$(B0_DIR) $(OPENROAD) flow/final.tcl > $(B0_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(B0_DIR)/logs/6_final.log; exit 1; }
 
-b0_final: $(B0_DIR)/6_final.odb
+# The whole ECO is counted again on the final database, since the repair
+# round after the route adds hold buffers and moves resized cells.
+$(B0_DIR)/reports/6_b0_eco_count.txt: $(B0_DIR)/6_final.odb scripts/eco_count
+	scripts/eco_count $(B0_A0_ODB) $< $(B0_ECO_LIMIT) | tee $@.new
+	mv $@.new $@
+
+b0_final: $(B0_DIR)/6_final.odb $(B0_DIR)/reports/6_b0_eco_count.txt
 
 # The GDS, abstract, parasitics, timing models, constraints and pin order
 # are A0's rules, made in the B0 folder on the final database above.

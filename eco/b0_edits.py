@@ -284,8 +284,15 @@ def edits_step(input_path, work, reuse):
                     away_from_first += 1
 
     # NEW FLOPS
-    # A new flop takes the clock leaf and scan enable of the nearest kept
-    # flop and goes into its chain just ahead of it.
+    # A new flop takes the clock leaf of the nearest kept flop whose leaf has
+    # room and goes into that flop's chain just ahead of it; its scan enable
+    # comes from the nearest kept flop whose scan-enable net has room. A
+    # leaf or scan-enable net has room for as many new flops as the patch
+    # removes from it, so that no leaf buffer and no scan-enable driver
+    # carries more loads than the tree and the A0 repair sized it for. Taking
+    # the nearest flop's leaf alone put 26 new flops on one 30-sink leaf of
+    # build r9 (85 ps of clock slew at TT) and 15 on one scan-enable net
+    # (324 ps at SS).
     def clock_root(net):
         for _ in range(64):
             source = driver.get(net)
@@ -299,15 +306,32 @@ def edits_step(input_path, work, reuse):
 
     kept_flops = [inst for inst in instances if is_flop(inst) and inst not in removed
                   and instances[inst][0].startswith("SDFH")]
+    room = {}
+    for inst in removed:
+        if is_flop(inst):
+            for pin in ("CLK", "SE"):
+                net = instances[inst][1].get(pin)
+                if net is not None:
+                    room[net] = room.get(net, 0) + 1
     neighbours = {}
-    for name, flop in new_flops.items():
+    se_of = {}
+    for name, flop in sorted(new_flops.items()):
         x, y = place[name]
         root = flop["clock_root"]
         ranked = sorted((inst for inst in kept_flops if clock_root(instances[inst][1]["CLK"]) == root),
-                        key=lambda inst: math.hypot(locations[inst][0] - x, locations[inst][1] - y))
+                        key=lambda inst: (math.hypot(locations[inst][0] - x, locations[inst][1] - y), inst))
         if not ranked:
             fail(f"no A0 flop shares the clock of {name}")
-        neighbours[name] = ranked[0]
+        leafed = [inst for inst in ranked if room.get(instances[inst][1]["CLK"], 0) > 0]
+        if not leafed:
+            fail(f"no clock leaf of {name}'s clock has room for a new flop")
+        neighbours[name] = leafed[0]
+        room[instances[leafed[0]][1]["CLK"]] -= 1
+        enabled = [inst for inst in ranked if room.get(instances[inst][1]["SE"], 0) > 0]
+        if not enabled:
+            fail(f"no scan-enable net has room for {name}")
+        se_of[name] = instances[enabled[0]][1]["SE"]
+        room[se_of[name]] -= 1
     leaf_of = {name: instances[neighbours[name]][1]["CLK"] for name in new_flops}
 
     # A leaf whose flops were all removed would leave its buffer without a
@@ -332,7 +356,7 @@ def edits_step(input_path, work, reuse):
         leaf_of[nearest] = leaf
 
     write_edits(work, cone, new_cells, new_flops, flop_net, created_nets, rewired, removed, dead,
-                place, neighbours, instances, resolve, reused, leaf_of, nearest_copy)
+                place, neighbours, instances, resolve, reused, leaf_of, se_of, nearest_copy)
     print(f"gates of the patch {len(new_cells)}, {len(reused)} of them on freed A0 cells")
     print(f"buffered copies    {away_from_first} inputs joined to a copy other than the cone's net")
     print(f"cells added        {len(new_cells) - len(reused) + len(new_flops)} ({len(new_flops)} flops)")
@@ -340,7 +364,7 @@ def edits_step(input_path, work, reuse):
     print(f"cells removed      {len(dead)} without a load")
     print(f"pins rewired       {len(rewired)}")
     for name, neighbour in neighbours.items():
-        print(f"  flop {name} beside {neighbour} on {leaf_of[name]}")
+        print(f"  flop {name} beside {neighbour} on {leaf_of[name]}, scan enable {se_of[name]}")
 
 
 def function_key(cell):
@@ -355,7 +379,7 @@ def scan_master(master):
 
 
 def write_edits(work, cone, new_cells, new_flops, flop_net, created_nets, rewired, removed, dead,
-                place, neighbours, instances, resolve, reused, leaf_of, nearest_copy):
+                place, neighbours, instances, resolve, reused, leaf_of, se_of, nearest_copy):
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", ""]
     lines.append("# NETS")
     for net in created_nets:
@@ -388,7 +412,7 @@ def write_edits(work, cone, new_cells, new_flops, flop_net, created_nets, rewire
         for pin, key in flop["outputs"].items():
             lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl(flop_net[key])}]")
         lines.append(f"[$inst findITerm CLK] connect [$block findNet {tcl(leaf_of[name])}]")
-        lines.append("[$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]")
+        lines.append(f"[$inst findITerm SE] connect [$block findNet {tcl(se_of[name])}]")
         lines.append("[$inst findITerm SI] connect [[$neighbour findITerm SI] getNet]")
         lines.append("[$neighbour findITerm SI] disconnect")
         lines.append(f"[$neighbour findITerm SI] connect [$block findNet {tcl(flop_net[next(iter(flop['outputs'].values()))])}]")
