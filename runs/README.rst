@@ -419,6 +419,16 @@ Each run's record is the file named in the last column.
      - 0 router violations, no DRC marker in the judged rules
      - 15,744
      - b0_eco_trial.rst
+   * - B0 ECO with leaf and scan-enable room, repair round on build r9 (cut off)
+     - 3e5ceb6 and eco/b0_rtl.patch
+     - repair round placed; its route cut off when the machine stopped
+     - -299.2 routed before the round, +21.5 after its edits (changed nets estimated)
+     -
+     - +2.9 FF before, +5.0 after
+     - 0
+     - 0 router violations before the round
+     -
+     - b0_r9b.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,
