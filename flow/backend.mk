@@ -22,9 +22,11 @@ $(eval $(call stage,5_2_detail_route,5_1_global_route.odb,detail_route))
 $(eval $(call stage,6_final,5_3_vt_swap.odb,final,flow/check_supply.tcl))
 
 # ROUTED DATABASE
-# The database that threshold swaps, fill and GDS start from: the detailed
-# route (5_2_detail_route), the drive repair after it (ROUTED=5_3_route_repair),
-# or the clock leaf repair after that (ROUTED=5_4_leaf_repair).
+# The database that threshold swaps, fill and GDS start from: the drive
+# repair's route (ROUTED=5_3_route_repair) or the clock leaf repair's after
+# it (ROUTED=5_4_leaf_repair). The detailed route stage itself stops after
+# two passes with markers left (flow/detail_route.tcl), and the drive
+# repair's continued route takes it to convergence.
 ROUTED ?= 5_4_leaf_repair
 export ROUTED
 

@@ -1,0 +1,95 @@
+Build r10: make signoff on a clean checkout (not finished)
+=========================================================
+
+Build r10 is ``make signoff NUM_CORES=14`` started on a clean checkout of
+commit ad0694a with an empty ``build/``, on a new machine: the machine that
+held build r9 and the B0 builds was replaced, and their databases with it.
+It is the clean reproduction that the README lists as open. Every stage
+ran at 14 threads.
+
+Stages up to global routing
+---------------------------
+
+Every figure up to global routing equals build r7's (``closure_r7.rst``),
+which ran the same RTL at 14 threads with the flow of commit 17cb978, so
+the stages up to there rebuild exactly from the committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figure, build r10
+     - Build r7
+   * - Synthesis
+     - 447 s
+     - 106,004 cells
+     - 106,004 cells
+   * - Floorplan, macros, pins, grid, scan flop swap
+     - 179 s
+     -
+     -
+   * - Global placement
+     - 190 s
+     -
+     -
+   * - Detailed placement
+     - 230 s
+     - slow setup +15.1 ps
+     - +15.1 ps in builds r6 and before (``closure_rebuild.rst``); build r7 did not record it
+   * - Scan stitching
+     - 55 s
+     -
+     -
+   * - Clock tree, repaired
+     - 1,540 s
+     - 1,116 leaves; slow setup +12.0 ps, fast hold +3.1 ps; 2,216 hold
+       buffers
+     - the same
+   * - Global routing, repaired
+     - 2,457 s
+     - 903,333 um; slow setup +7.0 ps, slow hold +17.2 ps, fast hold +4.1 ps
+     - the same
+
+Detailed routing
+----------------
+
+The route stage of commit ad0694a ran one detailed route from global
+routing to convergence, which builds r7 to r9 never did: build r7 stopped
+after pass 1, and builds r8 and r9 went on from that pass's wires with the
+drive repair and the clock leaf repair, each with a continued route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it, build r10
+     - Time
+     - Build r7
+   * - 0
+     - 36,510
+     - 28 min 12 s
+     - 36,510 (45.2 min)
+   * - 1
+     - 6,589
+     - 17 min 21 s (45 min 33 s in all)
+     - 6,589 (65.4 min)
+
+Both passes gave build r7's counts, so the snapshot after pass 1 holds the
+wires that builds r8 and r9 were repaired from. Passes 2 and later would be
+done again by the drive repair's continued route, which in build r8 took
+2 h 20 min to converge from these wires. The route was stopped in pass 2,
+and the route stage now runs two passes and keeps the router's snapshot
+after pass 1 as its database (``flow/detail_route.tcl``), so that ``make
+signoff`` takes the path that made the signed-off database. This run's
+snapshot after pass 1 became the stage's database, with the stage's
+content stamp written by ``make`` for the new script; the two-pass stage
+itself was not run again, since its passes are the ones that ran.
+
+After the route
+---------------
+
+``make signoff NUM_CORES=14`` was started again on that database: the
+extraction, the drive repair round and its continued route, the clock
+leaf repair round and its continued route, threshold swaps, final, views,
+own checks and sign-off, then B0.

@@ -23,9 +23,13 @@ detailed route's pass-1 database with the flow of commit 17cb978, then the
 drive repair and a continued route to convergence with the flow of commit
 289b6f4), followed by a clock leaf repair round on that route, threshold
 swaps, fill and GDS with the flow of commit 057d4cb (`runs/closure_r9.rst`).
-It was made stage by stage and not rebuilt from RTL in one run; `make
-signoff` has not been run on a clean checkout, so the closure is signed
-off on this database but not yet reproduced.
+It was made stage by stage and not rebuilt from RTL in one run. Its
+database, its views and the B0 builds made on it were lost when the
+machine was replaced; the figures below stand as recorded in `runs/` and
+`runs/signoff.csv`. The closure is signed off on that database but not
+reproduced: a clean `make signoff` (build r10, `runs/clean_rebuild_r10.rst`)
+rebuilt build r7's stages exactly up to global routing and had not
+finished when these figures were written (commit of this README).
 
 | Target | A0, build r9 | Status |
 | --- | --- | --- |
@@ -46,7 +50,7 @@ off on this database but not yet reproduced.
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
 | Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,031 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; sign-off's function groups on the B0 RTL pass (7.52 cycles per instruction with skipping on the bench's masks); ECO on build r9's final database: 337 cells added or moved (limit 400), equal to the B0 netlist in 16,384 random cycles, routed to convergence with no violation; whole sign-off run: SIGNOFF FAIL, 26 checks pass, `slack` open (setup -49.3 ps at SS, hold -1.1 ps at FF, in the picker's new logic), `clocks` (85.1 ps clock slew at TT on one sequencer leaf) and `electrical` (324.4 ps on 17 scan-enable pins) fail; own checks pass; views built | open (`signoff/pending`) |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; sign-off's function groups on the B0 RTL pass (7.52 cycles per instruction with skipping on the bench's masks); ECO on build r9's final database: 337 cells added or moved (limit 400), equal to the B0 netlist in 16,384 random cycles, routed to convergence with no violation; whole sign-off run: SIGNOFF FAIL, 26 checks pass, `slack` open (setup -49.3 ps at SS, hold -1.1 ps at FF, in the picker's new logic), `clocks` (85.1 ps clock slew at TT on one sequencer leaf) and `electrical` (324.4 ps on 17 scan-enable pins) fail; own checks pass; views built. A second B0 build with the fixes for all three was cut off after its repair round's placement (`runs/b0_r9b.rst`) | open (`signoff/pending`) |
 
 ## Status
 
@@ -59,39 +63,46 @@ checks with their bad inputs, and A0's layout: build r9 passes the whole
 sign-off run and every own check (scan shift through all 16 chains,
 four-state after reset, the targets, each also failing on its bad inputs).
 A0's hand-off views (GDS, netlist, LEF, SPEF, each mode's SDC, slow and
-fast Liberty each from a session of its own, pin order) are built from
-build r9 by `make views`.
+fast Liberty each from a session of its own, pin order) were built from
+build r9 by `make views`; they were lost with its database.
 
 Open:
 
-- Reproduction: `make signoff` has not been run on a clean checkout.
-  Build r9 was made stage by stage: build r7's stages up to its route's
-  pass-1 database (flow 17cb978), the drive repair and continued route
-  (flow 289b6f4), and the clock leaf repair, threshold swaps and final
-  database from the flow of commit 057d4cb. One change to the leaf repair's edit
-  script after its run (a round with no leaf over the limit now passes
-  with no edit instead of failing) does not alter what it did here. A
-  clean rebuild runs one detailed route from global routing, which takes
-  over four hours here; a first session that ends after pass 2, followed
-  by a continued one, is the likely way and has not been tried.
-- B0 sign-off: the whole run on the B0 database ended in SIGNOFF FAIL
-  (26 checks pass; `slack` open; `clocks` and `electrical` fail, each with
-  its row in `signoff/pending`). The clock slew miss (85.1 ps at TT on the
-  leaf of `u_sequencer.issue_func`) was not examined; no clock leaf repair
-  round was run on B0. The slew miss (324.4 ps on 17 scan-enable pins) is
-  a BUFx3 scan-enable driver to which the ECO added its new flops (43
-  loads). B0's views are built (`make b0_views`); its LEF and pin order
-  equal A0's byte for byte, and its own checks pass.
-- B0 timing: the ECO on build r9's final database routed to convergence
-  in one session (1 h 53 min, no DRT-1231), but its picker logic misses
-  setup by 49.3 ps at SS after 205 threshold swaps (286.9 ps before them)
-  and hold by 1.1 ps at FF (`runs/b0_eco_trial.rst`). The B0 picker
-  computes its window check in the pick cycle, 15 to 17 gates from the
-  candidate registers, where the specification asks for the check a cycle
-  ahead from flops; that change to the B0 patch is the fix, not yet made.
-  Placement estimates had read +32.0 ps. Sign-off runs A0's twelve bench
-  runs on B0's netlists; the eleven B0 runs were made on the RTL (`make
-  b0_bench`).
+- Reproduction: build r9 was made stage by stage: build r7's stages up to
+  its route's pass-1 database (flow 17cb978), the drive repair and
+  continued route (flow 289b6f4), and the clock leaf repair, threshold
+  swaps and final database from the flow of commit 057d4cb. The machine
+  that held it was replaced, so no routed database exists now. `make
+  signoff NUM_CORES=14` on a clean checkout of commit ad0694a (build r10,
+  `runs/clean_rebuild_r10.rst`) gave build r7's figures exactly up to
+  global routing (106,004 cells, +15.1 ps placed, +7.0 ps and +4.1 ps
+  hold at global routing) and then ran one detailed route from global
+  routing, which builds r7 to r9 never did; ROUTE_STATE. Stages up to
+  global routing take 1 h 25 min here; the detailed route, both repair
+  rounds with their continued routes, the final database, views, sign-off
+  and then B0's ECO, routes and sign-off add about ten hours, more than one
+  session, so a clean `make signoff` finishes only if the build folder
+  outlives a session (stages rerun only when their inputs' content
+  changes).
+- B0 sign-off: the whole run on the first B0 database (build r9) ended in
+  SIGNOFF FAIL (26 checks pass; `slack` open; `clocks` and `electrical`
+  fail, each with its row in `signoff/pending`). Their causes were read
+  on that database (`runs/b0_r9b.rst`): the ECO hung 26 new flops on one
+  30-sink clock leaf from which the patch had removed 20, and 15 on one
+  BUFx3 scan-enable net; and its new nets were routed around A0's wires at
+  two to four times their half-perimeter, so placement's +32.0 ps became
+  -286.9 ps (-49.3 ps after 205 threshold swaps, hold -1.1 ps at FF). The
+  ECO now gives a leaf or scan-enable net no more new flops than the
+  patch removed from it, and a sizing-only repair round on B0's routed
+  wires precedes the threshold swaps (commit ad0694a). A second B0 build
+  with these changes routed to convergence in one session and its repair
+  round estimated +21.5 ps from -299.2 ps, but the machine stopped during
+  the repair round's route; nothing after it was measured. Sign-off runs
+  A0's twelve bench runs on B0's netlists; the B0 bench runs were made on
+  the RTL (`make b0_bench`).
+- The B0 picker computes its window check in the pick cycle from
+  registered counts and reservation flops, which the specification's B0
+  section now says; it is the longest B0 path.
 - No release: release 1.0 waits for both steppings to pass from a clean
   checkout.
 - Thin margins on build r9: hold +3.1 ps at FF and setup +10.3 ps at SS.
@@ -104,11 +115,11 @@ Open:
 - Four mutants survive under A0's bars; the B0 runs kill the picker's
   write-check mutant, the starvation mutant does not exist in B0, and the
   slot-bit and one credit-rotation mutant survive (`runs/bench_mutants.rst`).
-- CI: a clean clone of commit 3be26d0 with an empty HOME passed (7
-  passed, 0 failed) in 21 minutes on an otherwise idle machine (commit
-  2fbcc0d in 25 minutes beside an 8-thread threshold-swap run); the
-  early sign-off runs beside detailed placement. Synthesis and placement
-  are most of it.
+- CI: a clean clone of commit ad0694a with an empty HOME passed (7
+  passed, 0 failed) in 18 min 33 s, beside build r10's synthesis and
+  placement (commit 3be26d0 in 21 minutes on an otherwise idle machine);
+  the early sign-off runs beside detailed placement. Synthesis and
+  placement are most of it.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
@@ -129,7 +140,7 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make synth`, `floorplan`, `global_place`, `place` | the flow up to detailed placement, each stage saving a database in `build/tulear_sfu/` |
-| `make scan_stitch`, `cts`, `global_route`, `route`, `vt_swap`, `final`, `gds` | the stages after placement and the GDS, each saving a database; `vt_swap` mends the last setup and hold misses on the routed wires by threshold swaps, which move no wire, and `ROUTED` names the routed database it starts from |
+| `make scan_stitch`, `cts`, `global_route`, `route`, `vt_swap`, `final`, `gds` | the stages after placement and the GDS, each saving a database; `route` runs the detailed router's first two passes, whose markers the drive repair's continued route (`route_repair`) takes to convergence; `vt_swap` mends the last setup and hold misses on the routed wires by threshold swaps, which move no wire, and `ROUTED` names the routed database it starts from |
 | `make route_repair`, `leaf_repair` | the drive repair (or the edits that `ECO_EDITS` names) on the extracted wires of the routed database with unchanged cells locked, then a detailed route continued from the routed wires to convergence; `leaf_repair` is a second round on that route, which moves the buffer of a clock leaf over 60 ps to the middle of its registers; `make final` (`ROUTED=5_4_leaf_repair` by default) takes it on to threshold swaps, fill and GDS |
 | `make route_continue` | continues a detailed route that was stopped for time, from the router's database after its last pass |
 | `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
