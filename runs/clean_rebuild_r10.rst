@@ -72,7 +72,7 @@ drive repair and the clock leaf repair, each with a continued route.
      - 36,510 (45.2 min)
    * - 1
      - 6,589
-     - 17 min 21 s (45 min 33 s in all)
+     - 45 min 33 s
      - 6,589 (65.4 min)
 
 Both passes gave build r7's counts, so the snapshot after pass 1 holds the

@@ -75,15 +75,19 @@ Open:
   that held it was replaced, so no routed database exists now. `make
   signoff NUM_CORES=14` on a clean checkout of commit ad0694a (build r10,
   `runs/clean_rebuild_r10.rst`) gave build r7's figures exactly up to
-  global routing (106,004 cells, +15.1 ps placed, +7.0 ps and +4.1 ps
-  hold at global routing) and then ran one detailed route from global
-  routing, which builds r7 to r9 never did; ROUTE_STATE. Stages up to
-  global routing take 1 h 25 min here; the detailed route, both repair
-  rounds with their continued routes, the final database, views, sign-off
-  and then B0's ECO, routes and sign-off add about ten hours, more than one
-  session, so a clean `make signoff` finishes only if the build folder
-  outlives a session (stages rerun only when their inputs' content
-  changes).
+  global routing (106,004 cells, +15.1 ps placed, setup +7.0 ps and fast
+  hold +4.1 ps at global routing) and then ran one detailed route from global
+  routing, whose passes 0 and 1 again gave build r7's counts (36,510 and
+  6,589). The route stage now stops after pass 1, as the signed-off
+  database was made, and the drive repair's continued route takes it to
+  convergence; build r10 went on from that snapshot. Stages up to
+  global routing take 1 h 25 min here; from the records of builds r8, r9
+  and the B0 builds, the two route passes, both repair rounds with their
+  continued routes, the final database, views and sign-off of A0, and then
+  B0's ECO, routes, repair round and sign-off add about thirteen hours. A
+  stopped `make signoff` resumes from its last finished stage when run
+  again on the same build folder, since stages rerun only when their
+  inputs' content changes.
 - B0 sign-off: the whole run on the first B0 database (build r9) ended in
   SIGNOFF FAIL (26 checks pass; `slack` open; `clocks` and `electrical`
   fail, each with its row in `signoff/pending`). Their causes were read
