@@ -87,6 +87,10 @@ $(eval $(call stage,5_3_route_repair_placed,5_2_detail_route.odb,route_repair,$(
 $(BUILD_DIR)/5_3_route_repair_placed.stamp: $(BUILD_DIR)/5_2_detail_route.spef
 $(BUILD_DIR)/5_3_route_repair_placed.odb: export ECO_BASE := 5_2_detail_route
 $(BUILD_DIR)/5_3_route_repair_placed.odb: export ECO_STAGE := 5_3_route_repair
+# Its own edits, set here: a target-specific value passes to prerequisites,
+# so without this line a build of leaf_repair ran the drive round with the
+# leaf round's edits (build r10, runs/clean_rebuild_r10.rst).
+$(BUILD_DIR)/5_3_route_repair_placed.odb: export ECO_EDITS := $(ECO_EDITS)
 
 # The repaired placement is routed to convergence, as a stopped route is
 # continued: the nets that the edits touched have no wires, and the router

@@ -89,6 +89,7 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
+puts "Edits of $eco_stage: $::env(ECO_EDITS)"
 source $::env(ECO_EDITS)
 
 # LEGALIZATION

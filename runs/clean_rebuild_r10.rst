@@ -89,7 +89,19 @@ itself was not run again, since its passes are the ones that ran.
 After the route
 ---------------
 
-``make signoff NUM_CORES=14`` was started again on that database: the
-extraction, the drive repair round and its continued route, the clock
-leaf repair round and its continued route, threshold swaps, final, views,
-own checks and sign-off, then B0.
+``make signoff NUM_CORES=14`` was started again on that database. Its
+first repair round did not run the drive repair: the round's placed stage
+read the clock leaf repair's edits (``route_repair_leaves.tcl``: 2 hold
+buffers added, 7 cells moved, 16 nets with changed pins, and 6 leaves left
+because their buffers already stood within 10 um of their registers'
+middle). The leaf round's stage sets ``ECO_EDITS`` for its own target,
+and make passes a target-specific value to the prerequisites it builds,
+so the drive round, built as a prerequisite of the leaf round, took it.
+Builds r8 and r9 ran each round with its own ``make`` target, where this
+cannot happen. The round's timing before its edits equalled build r7's on
+the same wires (slow setup -1.4 ps, slow hold +3.7 ps, fast hold +1.7 ps).
+The round was stopped at the start of its continued route, the drive
+round's stage now sets ``ECO_EDITS`` itself, and the repair stage prints
+the edit script it reads. ``make -p`` shows the drive script for the drive
+round when the leaf round is the goal.
+
