@@ -105,3 +105,26 @@ round's stage now sets ``ECO_EDITS`` itself, and the repair stage prints
 the edit script it reads. ``make -p`` shows the drive script for the drive
 round when the leaf round is the goal.
 
+The drive round then ran with its own edits (773 s) and gave build r8's
+figures (``closure_r8.rst``) line for line::
+
+   Timing after 5_3_route_repair_before: slow setup -1.4 ps, hold 3.7 ps; fast setup 317.4 ps, hold 1.7 ps, TNS -1.4 ps
+   Edits of 5_3_route_repair: flow/route_repair_drive.tcl
+   Round 1: signal nets over 300 ps: 29; clock nets with a register's clock pin over 60 ps: 12
+   Round 2: signal nets over 300 ps: 0; clock nets with a register's clock pin over 60 ps: 1
+   Round 3: signal nets over 300 ps: 0; clock nets with a register's clock pin over 60 ps: 0
+   Drive repair: 37 drivers sized up, 5 cloned
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   Cells after the edits: 10 added, 0 removed, 37 resized, 22 moved
+   Nets whose pins changed: 96
+   Nets routed again after the edits: 109
+
+One difference from build r8 is known beforehand: the clone of the slot B
+clock leaf buffer (``drive_clone_4``) now drives a clock net, as the script
+was corrected after build r8 ran, so the router gives it the clock layers
+and the continued route need not equal build r8's.
+
+State when this record was written: the drive round's continued route
+(``5_3_route_repair``) was running. The clock leaf round, threshold swaps,
+final database, views, own checks and sign-off of A0, and everything of
+B0, had not run.

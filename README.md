@@ -80,7 +80,10 @@ Open:
   routing, whose passes 0 and 1 again gave build r7's counts (36,510 and
   6,589). The route stage now stops after pass 1, as the signed-off
   database was made, and the drive repair's continued route takes it to
-  convergence; build r10 went on from that snapshot. Stages up to
+  convergence; build r10 went on from that snapshot, and its drive repair
+  gave build r8's edits line for line (37 drivers sized up, 5 cloned, 109
+  nets routed again). Its continued route was running when this README
+  was written; nothing after it had run. Stages up to
   global routing take 1 h 25 min here; from the records of builds r8, r9
   and the B0 builds, the two route passes, both repair rounds with their
   continued routes, the final database, views and sign-off of A0, and then
