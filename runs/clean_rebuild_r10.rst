@@ -124,7 +124,11 @@ clock leaf buffer (``drive_clone_4``) now drives a clock net, as the script
 was corrected after build r8 ran, so the router gives it the clock layers
 and the continued route need not equal build r8's.
 
+The continued route read 109 listed nets, 96 of them without wires, as
+build r8's did, and left 5,821 violations after pass 1 (31 min 16 s) and
+5,775 after pass 2 (16 min 43 s); build r8 had 5,775 after pass 2 as well.
+
 State when this record was written: the drive round's continued route
-(``5_3_route_repair``) was running. The clock leaf round, threshold swaps,
+(``5_3_route_repair``) was in pass 3. The clock leaf round, threshold swaps,
 final database, views, own checks and sign-off of A0, and everything of
 B0, had not run.

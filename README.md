@@ -82,7 +82,8 @@ Open:
   database was made, and the drive repair's continued route takes it to
   convergence; build r10 went on from that snapshot, and its drive repair
   gave build r8's edits line for line (37 drivers sized up, 5 cloned, 109
-  nets routed again). Its continued route was running when this README
+  nets routed again), and its continued route left 5,775 violations after
+  pass 2, as build r8's did. That route was in pass 3 when this README
   was written; nothing after it had run. Stages up to
   global routing take 1 h 25 min here; from the records of builds r8, r9
   and the B0 builds, the two route passes, both repair rounds with their
