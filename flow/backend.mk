@@ -78,10 +78,11 @@ $(eval $(call stage,5_3_vt_swap,$(ROUTED).odb,vt_swap,$(BACKEND_COMMON) $(BUILD_
 $(BUILD_DIR)/5_3_vt_swap.stamp: $(BUILD_DIR)/$(ROUTED).spef
 
 # REPAIR AFTER ROUTING
-# The drive repair's edits by default (flow/route_repair_edits.tcl holds a
-# timing repair); an ECO gives its own edit script. Either is placed with
-# the old cells locked, and the nets it touched are routed again.
-ECO_EDITS ?= flow/route_repair_drive.tcl
+# The drive round's edits by default: clock leaf buffers far from their
+# registers moved to them, then the drive repair (flow/route_repair_edits.tcl
+# holds a timing repair); an ECO gives its own edit scripts. They are placed
+# with the old cells locked, and the nets they touched are routed again.
+ECO_EDITS ?= flow/route_repair_leaves.tcl flow/route_repair_drive.tcl
 export ECO_EDITS
 $(eval $(call stage,5_3_route_repair_placed,5_2_detail_route.odb,route_repair,$(BACKEND_COMMON) $(ECO_EDITS) $(BUILD_DIR)/5_2_detail_route.spef))
 $(BUILD_DIR)/5_3_route_repair_placed.stamp: $(BUILD_DIR)/5_2_detail_route.spef
@@ -105,6 +106,8 @@ $(BUILD_DIR)/5_3_route_repair.odb: $(BUILD_DIR)/5_3_route_repair.stamp | $(BUILD
 # A second round of the same steps on the drive repair's route, whose edits
 # (flow/route_repair_leaves.tcl) move the buffer of a clock leaf that the
 # reroute left over sign-off's clock slew to the middle of its registers.
+# With no such leaf it edits nothing, and its route stage copies the
+# database.
 LEAF_EDITS ?= flow/route_repair_leaves.tcl
 $(eval $(call stage,5_4_leaf_repair_placed,5_3_route_repair.odb,route_repair,$(BACKEND_COMMON) $(LEAF_EDITS) $(BUILD_DIR)/5_3_route_repair.spef))
 $(BUILD_DIR)/5_4_leaf_repair_placed.stamp: $(BUILD_DIR)/5_3_route_repair.spef

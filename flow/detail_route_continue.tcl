@@ -7,18 +7,30 @@
 # converges. CONTINUE_ODB in, CONTINUE_OUT out, and the reports named after
 # CONTINUE_OUT.
 #
-# The router reads the wires in the database as initial routing. Its
-# rip-up-all passes 0 to 2 then route only the nets without wires and never
-# rip up a net with wires; pass 0 still opens every routing window, at the
-# time and memory of a full pass. From pass 3 the passes are driven by the
-# markers and rip up any net beside one, so the markers that the stopped
-# route left are worked on as in the first session.
+# The router reads the wires in the database as initial routing. Its own
+# sequence then runs passes 0 to 2 in its incremental mode, which routes only
+# the nets without wires and rips up no net with wires, and each of them
+# opens every routing window of the block at the time of a full pass: 39, 39
+# and 24 minutes in build r8's continued route, for 96 nets, and 29 and 35
+# minutes in build r9's leaf round, for 23. Passes 1 and 2 find every net
+# routed and leave the markers to pass 3 (runs/closure_r8.rst,
+# runs/closure_r9.rst). The passes are therefore given one at a time
+# (-single_step_dr): one incremental pass, which routes the nets without
+# wires, and then the router's own marker-driven passes from its pass 3 on,
+# with its own costs, which open only the windows that hold a marker. The
+# router's stubborn-tile and guide-tile passes are not part of this
+# sequence; a route that has not converged after the last listed pass fails.
 #
 # A new session can stop with DRT-1231 (a pin whose net's wire touches it
 # inside a routing window that holds none of its access points), since wires
 # read back from a database are merged into longer segments than the router
 # left. The Makefile then names the pin in REROUTE_PINS, and the next
 # session routes that pin's net again from its guides.
+#
+# A repair round that changed nothing (an empty REROUTE_NETS list and no net
+# without wires) has nothing to route: its database is written as it was
+# read. A stopped route (no REROUTE_NETS) is always routed on, for its
+# markers, which the database does not keep.
 set build_dir [file normalize $::env(BUILD_DIR)]
 set stage [file rootname [file tail $::env(CONTINUE_OUT)]]
 read_db $::env(CONTINUE_ODB)
@@ -80,32 +92,72 @@ foreach net [$block getNets] {
 puts "Pins named by DRT-1231 so far: [llength $pins]; nets whose wires go now: $destroyed"
 puts "Nets without wires before the route: $unrouted"
 
+if {$::env(REROUTE_NETS) ne "" && $listed == 0 && $unrouted == 0 && ![llength $pins]} {
+  puts "Nothing to route: no net listed by the repair and none without wires"
+  puts "Router violations after the continued detailed route: 0 (not routed)"
+  write_db $::env(CONTINUE_OUT)
+  exit
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# SNAPSHOTS
-# As in flow/detail_route.tcl: the router writes its database after every
-# pass, and only the newest two are kept.
-set snapshot_dir [file normalize $build_dir/drt_snapshots_$stage]
-file delete -force $snapshot_dir
-file mkdir $snapshot_dir
-set cleaner [exec sh -c "while sleep 60; do ls -t $snapshot_dir/drt_iter*.odb 2>/dev/null | tail -n +3 | xargs -r rm -f; done" &]
-set_debug_level DRT snapshot 1
-set work_dir [pwd]
-cd $snapshot_dir
+# PASSES
+# The router's own costs (its strategy table): route shape cost 8 and
+# marker cost 32. Each row is size, offset, maze iterations, DRC cost,
+# marker cost, fixed shape cost, marker decay, rip-up mode (0 markers,
+# 1 all, 2 near markers, 3 incremental) and whether to follow the guides.
+# The first row is the router's pass 0 in incremental mode; the others are
+# its passes 3 to 24, which are driven by the markers.
+set shape 8
+set marker 32
+set passes [list \
+  [list 7  0 3 $shape 0 $shape 0.95 3 1] \
+  [list 7  0 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7 -1 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7 -2 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7 -3 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7 -4 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7 -5 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7 -6 8 $shape $marker [expr {2 * $shape}] 0.95 0 0] \
+  [list 7  0 8 [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 0 0] \
+  [list 7 -1 8 [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 0 0] \
+  [list 7 -2 8 [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 0 0] \
+  [list 7 -3 8 [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 0 0] \
+  [list 7 -4 8 [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 0 0] \
+  [list 7 -5 8 [expr {2 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0] \
+  [list 7 -6 8 [expr {2 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0] \
+  [list 7  0 8 [expr {4 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0] \
+  [list 7 -1 8 [expr {4 * $shape}] $marker [expr {4 * $shape}] 0.95 0 0] \
+  [list 7 -2 8 [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 0 0] \
+  [list 7 -3 8 [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 0 0] \
+  [list 7 -4 8 [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 0 0] \
+  [list 7 -5 8 $shape $marker [expr {10 * $shape}] 0.95 2 0] \
+  [list 7 -6 8 [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 0 0]]
+
 # The access points stored in the database are the ones the wires were
 # routed to (the first session's, or those flow/route_repair.tcl stored).
 set status [catch {
   detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt \
-    -no_pin_access -verbose 1
+    -no_pin_access -verbose 1 -single_step_dr
+  set pass 0
+  foreach arguments $passes {
+    set start [clock seconds]
+    drt::step_dr {*}$arguments
+    set markers [detailed_route_num_drvs]
+    puts "Continued route pass $pass ([lindex $arguments 7] rip-up mode): $markers violations, [expr {[clock seconds] - $start}] s"
+    incr pass
+    if {$markers == 0} break
+  }
+  drt::step_end
 } message]
-cd $work_dir
-exec kill $cleaner
 if {$status} {
   error $message
 }
-set_debug_level DRT snapshot 0
 
 check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
 set markers [detailed_route_num_drvs]
 puts "Router violations after the continued detailed route: $markers"
+if {$markers != 0} {
+  error "the continued route did not converge: $markers violations after [llength $passes] passes"
+}
 write_db $::env(CONTINUE_OUT)

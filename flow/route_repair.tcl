@@ -82,15 +82,21 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# The timing repair by default. An ECO names its own edit script in
-# ECO_EDITS and is then placed and routed by the same steps.
+# ECO_EDITS lists the round's edit scripts, which are sourced in order: the
+# drive round's are the clock leaf moves and then the drive repair, the leaf
+# round's the leaf moves alone, and an ECO names its own.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 puts "Edits of $eco_stage: $::env(ECO_EDITS)"
-source $::env(ECO_EDITS)
+if {![llength $::env(ECO_EDITS)]} {
+  error "ECO_EDITS names no edit script"
+}
+foreach edits $::env(ECO_EDITS) {
+  source $edits
+}
 
 # LEGALIZATION
 # Every cell that was placed before the edits, with its master and place
@@ -167,15 +173,20 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_s
 # of every net when pin access had run before it. A cell beside a new one
 # can get other access points than its wires were routed to, and such a net
 # is listed to be routed again as well. Its wires go in the route session.
-pin_access
+# A round that changed no cell and no net has no new access to compute.
 set changed_access 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $access_before $name] && [lsearch -exact $rerouted $name] < 0
-      && [dict get $access_before $name] ne [net_access $net]} {
-    lappend rerouted $name
-    incr changed_access
+if {$added + $removed + $resized + $moved == 0 && ![llength $rerouted]} {
+  puts "No cell or net changed: pin access not run"
+} else {
+  pin_access
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $access_before $name] && [lsearch -exact $rerouted $name] < 0
+        && [dict get $access_before $name] ne [net_access $net]} {
+      lappend rerouted $name
+      incr changed_access
+    }
   }
 }
 puts "Nets whose access points changed: $changed_access"

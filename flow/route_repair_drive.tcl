@@ -199,6 +199,14 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[get_property $pin slew_max] > $clock_slew_limit} {
       set net [get_nets -of_objects $pin]
       set driver [driver_of $net]
+      # A leaf buffer that the leaf moves of this round took to its
+      # registers (flow/route_repair_leaves.tcl) keeps its size: its net's
+      # extracted wire is the old one, which the reroute replaces.
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[dict exists $cells_before [$inst getName]]
+          && [lrange [dict get $cells_before [$inst getName]] 1 2] ne [$inst getLocation]} {
+        continue
+      }
       dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
     }
   }
@@ -210,7 +218,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "Drive repair: $resized drivers sized up, $cloned cloned"
-if {$resized + $cloned == 0} {
+# A round that finds nothing over the limits is not expected on the first
+# route's wires: no edit at all there fails, since it more likely means that
+# the violator lists were not read. Leaf moves count as edits.
+set leaf_moves [expr {[info exists moved_leaves] ? $moved_leaves : 0}]
+if {$resized + $cloned + $leaf_moves == 0} {
   error "drive repair made no edit"
 }
 

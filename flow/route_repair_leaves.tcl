@@ -1,10 +1,12 @@
-# CLOCK LEAF REPAIR ON THE REPAIRED WIRES
-# Edits for flow/route_repair.tcl (ECO_EDITS) in the second repair round,
-# on the drive repair's routed wires: a clock leaf with a register clock pin
-# over sign-off's 60 ps of clock slew gets its buffer, and the tree's dummy
-# loads beside it, moved to the middle of its registers. The session has the
-# slow and fast corners loaded with the routed SPEF, and the incremental
-# global route open.
+# CLOCK LEAF REPAIR ON THE ROUTED WIRES
+# Edits for flow/route_repair.tcl (ECO_EDITS): a clock leaf with a register
+# clock pin over sign-off's 60 ps of clock slew gets its buffer, and the
+# tree's dummy loads beside it, moved to the middle of its registers. The
+# session has the slow and fast corners loaded with the routed SPEF, and the
+# incremental global route open. They run first in the drive round, on the
+# first route's wires, ahead of the drive repair, which then leaves the moved
+# leaves alone; and alone in the leaf round, on the drive round's route, for
+# a leaf that its reroute left over the limit.
 #
 # Cause, read on build r8 (runs/closure_r9.rst): the tree placed the buffer
 # of lane 3's gate 6 leaf 54 um north of the middle of its 11 registers, with
@@ -14,6 +16,10 @@
 # TT. A bigger buffer cannot mend a resistive wire. With the buffer among its
 # registers the leaf is as short as they are spread, and the distance goes
 # to the net in front of the buffer, which has one load instead of twelve.
+#
+# Builds r8 and r9 ran these moves only in the second round, after the
+# drive repair had sized the far buffer up on the first route's wires; the
+# drive round now moves such a buffer instead, as the sizing cannot mend it.
 #
 # The leaf's registers then clock earlier. Paths into them gain hold and
 # paths out of them lose it; the hold misses that leaves are repaired with
@@ -95,10 +101,14 @@ dict for {net name} $leaves {
   incr moved_leaves
 }
 # A route with no leaf over the limit passes through this round with no
-# edit; its wires are then routed again as they stand.
+# edit, and the route stage then has nothing to route.
 puts "Clock leaf repair: $moved_leaves leaf buffers moved"
 
 # HOLD
-unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 1
-set_dont_use $dont_use_cells
+# Only for the moves: hold misses that the wires left on their own are the
+# threshold-swap stage's (flow/vt_swap.tcl), which moves no wire.
+if {$moved_leaves} {
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 1
+  set_dont_use $dont_use_cells
+}
