@@ -13,13 +13,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Two passes, the rip-up-all passes 0 and 1, and the stage's database is the
 # router's snapshot after pass 1. The route is not finished here: the drive
 # repair (flow/route_repair.tcl, make route_repair) edits these wires and its
-# continued route (flow/detail_route_continue.tcl) works on every marker
-# until the router converges with no violation, as builds r8 and r9 did
-# (runs/closure_r8.rst). Passes 2 and later from global routing would be
-# done again by that continued route: build r10 spent 73 minutes on passes
-# 0 and 1 and r8's continued route 2 h 20 min converging from them
-# (runs/clean_rebuild_r10.rst). Routing starts only from a global route
-# with no overflow and no hot spot in the congestion map.
+# continued route (flow/detail_route_continue.tcl) routes the edited nets in
+# one incremental pass and then works on every marker until the router
+# converges with no violation, as builds r8 and r9 did (runs/closure_r8.rst)
+# with the router's own pass sequence. Passes 2 and later from global
+# routing would be done again by that continued route: build r10 spent 73
+# minutes on passes 0 and 1 and r8's continued route 2 h 20 min converging
+# from them (runs/clean_rebuild_r10.rst). Routing starts only from a global
+# route with no overflow and no hot spot in the congestion map.
 set route_passes 2
 
 # SNAPSHOTS
