@@ -429,6 +429,36 @@ Each run's record is the file named in the last column.
      - 0 router violations before the round
      -
      - b0_r9b.rst
+   * - Build r10, make signoff on a clean checkout (not finished)
+     - 3e5ceb6
+     - drive round's continued route, pass 3; the machine was replaced
+     - +7.0 at global routing
+     - 0.0
+     - +4.1 (FF) at global routing
+     - 0
+     - 5,775 after its continued route's pass 2
+     -
+     - clean_rebuild_r10.rst
+   * - Build r11, make from an empty build folder: drive round with leaf moves, continued route in single passes
+     - 3e5ceb6
+     - detailed routing, converged
+     - +1.9 (extracted, before swaps)
+     - 0.0
+     - -1.7 (FF, before swaps)
+     - 0
+     - 0 router violations
+     -
+     - closure_r11.rst
+   * - Build r11, threshold swaps, final (sign-off running)
+     - 3e5ceb6
+     - final database and GDS
+     - +8.7 (flow's timing)
+     - 0.0
+     - +0.3 (FF, flow's timing)
+     - 0
+     - 0 router violations
+     -
+     - closure_r11.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

@@ -26,10 +26,17 @@ swaps, fill and GDS with the flow of commit 057d4cb (`runs/closure_r9.rst`).
 It was made stage by stage and not rebuilt from RTL in one run. Its
 database, its views and the B0 builds made on it were lost when the
 machine was replaced; the figures below stand as recorded in `runs/` and
-`runs/signoff.csv`. The closure is signed off on that database but not
-reproduced: a clean `make signoff` (build r10, `runs/clean_rebuild_r10.rst`)
-rebuilt build r7's stages exactly up to global routing and had not
-finished when these figures were written (commit of this README).
+`runs/signoff.csv`.
+
+Build r11 (`runs/closure_r11.rst`) rebuilt A0 by `make` from an empty
+`build/` in one session, with the flow of commits 0330462 and 7707976,
+which route a repair round's nets in one incremental pass and move far
+clock leaf buffers in the first repair round: routed to convergence with
+no router violation 4 h 54 min after the build started, threshold swaps
+leaving setup +8.7 ps at SS and hold +0.3 ps at FF in the flow's own
+timing, then fill and GDS. Its whole sign-off run was running when this
+README was written (commit of this README); its figures are not in the
+table below until that run ends.
 
 | Target | A0, build r9 | Status |
 | --- | --- | --- |
@@ -68,30 +75,22 @@ build r9 by `make views`; they were lost with its database.
 
 Open:
 
-- Reproduction: build r9 was made stage by stage: build r7's stages up to
-  its route's pass-1 database (flow 17cb978), the drive repair and
-  continued route (flow 289b6f4), and the clock leaf repair, threshold
-  swaps and final database from the flow of commit 057d4cb. The machine
-  that held it was replaced, so no routed database exists now. `make
-  signoff NUM_CORES=14` on a clean checkout of commit ad0694a (build r10,
-  `runs/clean_rebuild_r10.rst`) gave build r7's figures exactly up to
-  global routing (106,004 cells, +15.1 ps placed, setup +7.0 ps and fast
-  hold +4.1 ps at global routing) and then ran one detailed route from global
-  routing, whose passes 0 and 1 again gave build r7's counts (36,510 and
-  6,589). The route stage now stops after pass 1, as the signed-off
-  database was made, and the drive repair's continued route takes it to
-  convergence; build r10 went on from that snapshot, and its drive repair
-  gave build r8's edits line for line (37 drivers sized up, 5 cloned, 109
-  nets routed again), and its continued route left 5,775 violations after
-  pass 2, as build r8's did. That route was in pass 3 when this README
-  was written; nothing after it had run. Stages up to
-  global routing take 1 h 25 min here; from the records of builds r8, r9
-  and the B0 builds, the two route passes, both repair rounds with their
-  continued routes, the final database, views and sign-off of A0, and then
-  B0's ECO, routes, repair round and sign-off add about thirteen hours. A
-  stopped `make signoff` resumes from its last finished stage when run
-  again on the same build folder, since stages rerun only when their
-  inputs' content changes.
+- Reproduction: build r9 was made stage by stage and its database was
+  lost with the machine. Build r10 (`runs/clean_rebuild_r10.rst`) rebuilt
+  build r7's stages exactly but could not finish in a session. Build r11
+  (`runs/closure_r11.rst`) is A0 by `make` from an empty `build/`, from
+  the files of commit 7707976: every stage up to the route's pass 1 gave
+  build r7's figures, the drive round (now with the clock leaf moves) and
+  its continued route converged in one session (5,470 s, against build
+  r8's 8,372 s), and the clock leaf round found nothing to move. One step
+  was not the default target: the leaf round's route stage would have
+  routed 13 nets that have no wires in any routed database of this block,
+  so the build went on with `make final ROUTED=5_3_route_repair`, which
+  starts the threshold swaps from the same wires. The route stage also
+  ran a third pass that it throws away (`-droute_end_iter 2` runs passes
+  0 to 2), about half an hour. Both are described in the record and not
+  yet changed. Its sign-off run, views and own checks were running when
+  this README was written. B0 was not built on it.
 - B0 sign-off: the whole run on the first B0 database (build r9) ended in
   SIGNOFF FAIL (26 checks pass; `slack` open; `clocks` and `electrical`
   fail, each with its row in `signoff/pending`). Their causes were read
@@ -113,9 +112,10 @@ Open:
   section now says; it is the longest B0 path.
 - No release: release 1.0 waits for both steppings to pass from a clean
   checkout.
-- Thin margins on build r9: hold +3.1 ps at FF and setup +10.3 ps at SS.
-  Sign-off's `rtl` check rests 9 of 41,546 compare points on 20,000 random
-  cycles rather than a proof.
+- Thin margins on build r9: hold +3.1 ps at FF and setup +10.3 ps at SS;
+  build r11 has +0.3 ps of hold at FF in the flow's own timing. Sign-off's
+  `rtl` check rests 9 of 41,546 compare points on 20,000 random cycles
+  rather than a proof.
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
   ceiling of the locked limits' comment. The size check passes it at 1.5
   times its measure. The four lanes hold about 72,000 cells; a smaller
@@ -123,11 +123,10 @@ Open:
 - Four mutants survive under A0's bars; the B0 runs kill the picker's
   write-check mutant, the starvation mutant does not exist in B0, and the
   slot-bit and one credit-rotation mutant survive (`runs/bench_mutants.rst`).
-- CI: a clean clone of commit ad0694a with an empty HOME passed (7
-  passed, 0 failed) in 18 min 33 s, beside build r10's synthesis and
-  placement (commit 3be26d0 in 21 minutes on an otherwise idle machine);
-  the early sign-off runs beside detailed placement. Synthesis and
-  placement are most of it.
+- CI: a clean clone of commit f047b0b with an empty HOME passed (7
+  passed, 0 failed) in 16 min 25 s, beside build r11's synthesis and
+  placement. Later commits change only stages after scan stitching, which
+  CI does not run, and documents.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
@@ -149,7 +148,7 @@ Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `global_place`, `place` | the flow up to detailed placement, each stage saving a database in `build/tulear_sfu/` |
 | `make scan_stitch`, `cts`, `global_route`, `route`, `vt_swap`, `final`, `gds` | the stages after placement and the GDS, each saving a database; `route` runs the detailed router's first two passes, whose markers the drive repair's continued route (`route_repair`) takes to convergence; `vt_swap` mends the last setup and hold misses on the routed wires by threshold swaps, which move no wire, and `ROUTED` names the routed database it starts from |
-| `make route_repair`, `leaf_repair` | the drive repair (or the edits that `ECO_EDITS` names) on the extracted wires of the routed database with unchanged cells locked, then a detailed route continued from the routed wires to convergence; `leaf_repair` is a second round on that route, which moves the buffer of a clock leaf over 60 ps to the middle of its registers; `make final` (`ROUTED=5_4_leaf_repair` by default) takes it on to threshold swaps, fill and GDS |
+| `make route_repair`, `leaf_repair` | the drive round (or the edits that `ECO_EDITS` names) on the extracted wires of the routed database with unchanged cells locked: clock leaf buffers far from their registers moved to them, then the drive repair; then a detailed route continued from the routed wires, one incremental pass for the edited nets and marker passes to convergence; `leaf_repair` is a second round on that route for a clock leaf that the reroute left over 60 ps; `make final` (`ROUTED=5_4_leaf_repair` by default) takes it on to threshold swaps, fill and GDS |
 | `make route_continue` | continues a detailed route that was stopped for time, from the router's database after its last pass |
 | `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
 | `make backend_checks` | scan shift and four-state simulations of the final netlist, target checks, IR drop |
