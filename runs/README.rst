@@ -449,15 +449,15 @@ Each run's record is the file named in the last column.
      - 0 router violations
      -
      - closure_r11.rst
-   * - Build r11, threshold swaps, final (sign-off running)
+   * - Build r11, threshold swaps, final, sign-off: SIGNOFF PASS
      - 3e5ceb6
-     - final database and GDS
-     - +8.7 (flow's timing)
+     - final database, GDS, whole sign-off run
+     - +8.7
      - 0.0
-     - +0.3 (FF, flow's timing)
+     - +0.3 (FF)
      - 0
-     - 0 router violations
-     -
+     - 0 router violations; no judged DRC marker
+     - 15,759
      - closure_r11.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed

@@ -257,3 +257,77 @@ Times
 
 From an empty ``build/`` to the GDS took 5 h 18 min of wall time on this
 machine, including about 9 minutes of the stopped leaf route.
+
+Sign-off
+--------
+
+``signoff run signoff/tulear_sfu.toml --record -j 8`` on build r11's final
+database, with ``signoff/pending`` holding only B0's rows (2,778 s, beside
+``make views`` and ``make -k backend_checks``)::
+
+   SIGNOFF PASS tulear_sfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.008718 hold_slack_ns=0.000299 timed_endpoints=55866 exceptions=4 excepted_endpoints=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Build r9
+     - Build r11
+   * - ``slack``, setup at SS, TT, FF
+     - +10.3, +240.5, +321.4 ps
+     - +8.7, +240.8, +321.6 ps (SS: lane 0 ``arg_q4[21]`` to ``c0_q5[16]``)
+   * - ``slack``, hold at SS, TT, FF
+     - +12.2, +6.2, +3.1 ps
+     - +11.1, +3.4, +0.3 ps (FF: lane 3 ``scale_q6[4]`` to ``scale_q7[4]``)
+   * - ``clocks``, clock slew at TT
+     - 44.6 ps worst
+     - 49.9 ps worst (``u_write_port.stage2[220]``), limit 60
+   * - ``clocks``, port skew at SS, TT, FF
+     - 25.4, 24.6, 24.3 ps
+     - 25.6, 24.8, 24.6 ps (limit 62.5)
+   * - ``electrical``, worst slew
+     - 299.7 ps at SS
+     - 299.7 ps at SS
+   * - ``ir``, VDD and VSS
+     - 1.97%, 1.92% at 104.1 mW
+     - 1.97%, 1.92% at 104.1 mW
+   * - ``routing``, ``drc``, ``lvs``
+     - pass
+     - pass (no open, short or router violation; 41,188 markers in the 16
+       rules that sign-off does not judge, on 99 of 494 windows)
+   * - Cells, cell area
+     - 114,985, 15,760 um2
+     - 114,980, 15,759 um2
+
+The hold margin at FF is +0.3 ps. The worst hold paths are lane 3's
+``scale_q6`` to ``scale_q7`` on the gate 6 leaf, whose buffer the drive
+round moved to its registers, as in build r9, where the leaf round's 4 hold
+buffers had left +3.1 ps; here the threshold-swap stage's flop swaps took
+the FF miss from -1.7 to +0.3 ps in the flow's timing, and sign-off read
+the same +0.3 ps.
+
+Own checks on build r11's final views (``make backend_checks`` and ``make
+own_check_faults``, four threads): scan shift through all 16 chains (4,096
+bits, no mismatch), four-state after reset, the targets (utilization
+48.1%, SLVT 10.8%, L outline, pins, 13,011 scan flops on 16 chains) and
+the own IR drop (1.01% on VSS) pass. ``make own_check_faults`` gave ten
+``ok`` lines: scan shift, four-state and the targets each pass on the final
+views and fail on each of their bad inputs (one, one and five), as in
+build r9.
+
+The unit picture ``layout_units_r11_final.png`` (``make unit_picture``) is
+drawn from build r11's final database. The views (``make views``, 561 s)
+were built; none is committed.
+
+What this build does not show
+-----------------------------
+
+- ``make signoff`` as one target: it builds B0 on A0's final database as
+  well, which did not fit in the session, and B0 was not built.
+- The default leaf-round route: the build took ``ROUTED=5_3_route_repair``
+  after the leaf round made no edit. Commit e76af84 makes the default path
+  do the same without a route; it has not run on the block.
+- The route stage with ``-droute_end_iter 1`` (commit e76af84): the stage's
+  database is the router's snapshot after pass 1 either way.
+- Margin: +0.3 ps of hold at FF.

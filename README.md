@@ -10,53 +10,48 @@ the results in two 64x256 SRAMs and writes them back on the register file's
 at 800 MHz on an L-shaped outline whose northeast quarter belongs to the FMA
 multiplier array, and it is placed 528 times on the chip.
 
-![Build r9 final database, cells coloured by unit](runs/layout_units_r9_final.png)
+![Build r11 final database, cells coloured by unit](runs/layout_units_r11_final.png)
 
 ## Targets and results
 
-The A0 figures come from build r9 and one whole sign-off run on it
-(`signoff run signoff/tulear_sfu.toml --record`, `runs/signoff.csv`),
-which ended in **SIGNOFF PASS** for `tulear_sfu`: 28 checks pass and six
-do not apply. Build r9 is build r8 (`runs/closure_r8.rst`: the frozen RTL
-of commit 3e5ceb6 synthesized with `-nofsm`, build r7's stages up to its
-detailed route's pass-1 database with the flow of commit 17cb978, then the
-drive repair and a continued route to convergence with the flow of commit
-289b6f4), followed by a clock leaf repair round on that route, threshold
-swaps, fill and GDS with the flow of commit 057d4cb (`runs/closure_r9.rst`).
-It was made stage by stage and not rebuilt from RTL in one run. Its
-database, its views and the B0 builds made on it were lost when the
-machine was replaced; the figures below stand as recorded in `runs/` and
-`runs/signoff.csv`.
+The A0 figures come from build r11 (`runs/closure_r11.rst`) and one whole
+sign-off run on it (`signoff run signoff/tulear_sfu.toml --record`,
+`runs/signoff.csv`), which ended in **SIGNOFF PASS** for `tulear_sfu`:
+28 checks pass and six do not apply. Build r11 is the frozen RTL of commit
+3e5ceb6 (synthesized with `-nofsm`) built by `make` from an empty `build/`
+in one session, from the files of commit 7707976, with every stage at 14
+threads: from synthesis to the GDS in 5 h 18 min, and views, own checks
+and the sign-off run in the hour after. Every stage up to the route's pass
+1 gave the figures of builds r7 and r10. One step was not the default
+target: the clock leaf round found no leaf to move, and the build went on
+with `make final ROUTED=5_3_route_repair`, which starts the threshold
+swaps from the drive round's route, the database that the leaf round
+would have passed on (its route stage would have routed 13 nets that have
+no wires in any routed database of this block; commit e76af84 stops that).
+The earlier signed-off database, build r9 (`runs/closure_r9.rst`), was
+made stage by stage and lost with its machine; its figures stay in its
+record. Hand-off views were rebuilt from build r11 by `make views`; the
+B0 stepping was not built on it.
 
-Build r11 (`runs/closure_r11.rst`) rebuilt A0 by `make` from an empty
-`build/` in one session, with the flow of commits 0330462 and 7707976,
-which route a repair round's nets in one incremental pass and move far
-clock leaf buffers in the first repair round: routed to convergence with
-no router violation 4 h 54 min after the build started, threshold swaps
-leaving setup +8.7 ps at SS and hold +0.3 ps at FF in the flow's own
-timing, then fill and GDS. Its whole sign-off run was running when this
-README was written (commit of this README); its figures are not in the
-table below until that run ends.
-
-| Target | A0, build r9 | Status |
+| Target | A0, build r11 | Status |
 | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +10.3 ps at SS after 6 threshold swaps on the routed wires (+1.1 ps before them); +240.5 ps at TT, +321.4 ps at FF | met (sign-off `slack`) |
-| Hold at every corner, 10 ps uncertainty | +12.2 ps at SS, +6.2 ps at TT, +3.1 ps at FF | met (sign-off `slack`) |
-| Skew at port registers within 5% of the period (62.5 ps) | 25.4 ps at SS, 24.6 ps at TT, 24.3 ps at FF (1,831 port registers) | met (sign-off `clocks`) |
-| Clock slew (sign-off's 60 ps at TT) | 44.6 ps worst of 13,011 register clock pins | met (sign-off `clocks`) |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +8.7 ps at SS after 5 threshold swaps and 4 flop swaps on the routed wires (+1.9 ps before them); +240.8 ps at TT, +321.6 ps at FF | met (sign-off `slack`) |
+| Hold at every corner, 10 ps uncertainty | +11.1 ps at SS, +3.4 ps at TT, +0.3 ps at FF | met (sign-off `slack`), with almost no margin at FF |
+| Skew at port registers within 5% of the period (62.5 ps) | 25.6 ps at SS, 24.8 ps at TT, 24.6 ps at FF (1,831 port registers) | met (sign-off `clocks`) |
+| Clock slew (sign-off's 60 ps at TT) | 49.9 ps worst of 13,011 register clock pins | met (sign-off `clocks`) |
 | Scan shift 100 MHz on `tclk` | setup +6.46 ns at SS; hold as in `func`; every chain shifts in simulation of the final netlist | met |
 | Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival | met as constraints (sign-off `sdc`, `constrained`, `exceptions`) |
 | One single-source warp instruction every 8 cycles | 8.000 cycles per instruction; 8.000 with FMA in three cycles of four | met (sign-off `goals`, bench `test=workload`, `test=fma75`) |
 | FMA result to write-port pins in at most 3 cycles | exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output | met |
 | Starting utilization 50% of the area left by macros and halos | 48.1% | met (`make check`, 2 points either side) |
-| SLVT at most 32% of cells | 10.8% (12,438 of 114,985) | met |
+| SLVT at most 32% of cells | 10.8% (12,438 of 114,980) | met |
 | Static IR drop at most 3% per rail | 1.97% VDD, 1.92% VSS at 104.1 mW | met (sign-off `ir`) |
 | Outline within 47,500 um2 | 47,471 um2 | met |
 | Slew at most 320 ps | no pin over at any corner (worst 299.7 ps at SS) | met (sign-off `electrical`) |
-| About 48,000 cells | 114,985 (15,760 um2) | missed; see below |
+| About 48,000 cells | 114,980 (15,759 um2) | missed; see below |
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
-| Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,031 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
+| Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,188 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
 | B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; sign-off's function groups on the B0 RTL pass (7.52 cycles per instruction with skipping on the bench's masks); ECO on build r9's final database: 337 cells added or moved (limit 400), equal to the B0 netlist in 16,384 random cycles, routed to convergence with no violation; whole sign-off run: SIGNOFF FAIL, 26 checks pass, `slack` open (setup -49.3 ps at SS, hold -1.1 ps at FF, in the picker's new logic), `clocks` (85.1 ps clock slew at TT on one sequencer leaf) and `electrical` (324.4 ps on 17 scan-enable pins) fail; own checks pass; views built. A second B0 build with the fixes for all three was cut off after its repair round's placement (`runs/b0_r9b.rst`) | open (`signoff/pending`) |
 
 ## Status
@@ -66,31 +61,25 @@ reference model with measured accuracy, both Murphi models (`make model`),
 the full RTL (frozen), the self-checking testbench (twelve runs, coverage and
 mutants pass), the constraints of both modes, the flow from RTL to GDS on the
 L-shaped outline with a database after each stage, the project's own
-checks with their bad inputs, and A0's layout: build r9 passes the whole
-sign-off run and every own check (scan shift through all 16 chains,
-four-state after reset, the targets, each also failing on its bad inputs).
-A0's hand-off views (GDS, netlist, LEF, SPEF, each mode's SDC, slow and
-fast Liberty each from a session of its own, pin order) were built from
-build r9 by `make views`; they were lost with its database.
+checks with their bad inputs, and A0's layout: build r11, made by `make`
+from an empty build folder, passes the whole sign-off run and every own
+check (scan shift through all 16 chains, four-state after reset, the
+targets, each also failing on its bad inputs). A0's hand-off views (GDS,
+netlist, LEF, SPEF, each mode's SDC, slow and fast Liberty each from a
+session of its own, pin order) were built from build r11 by `make views`;
+they are not committed.
 
 Open:
 
-- Reproduction: build r9 was made stage by stage and its database was
-  lost with the machine. Build r10 (`runs/clean_rebuild_r10.rst`) rebuilt
-  build r7's stages exactly but could not finish in a session. Build r11
-  (`runs/closure_r11.rst`) is A0 by `make` from an empty `build/`, from
-  the files of commit 7707976: every stage up to the route's pass 1 gave
-  build r7's figures, the drive round (now with the clock leaf moves) and
-  its continued route converged in one session (5,470 s, against build
-  r8's 8,372 s), and the clock leaf round found nothing to move. One step
-  was not the default target: the leaf round's route stage would have
-  routed 13 nets that have no wires in any routed database of this block,
-  so the build went on with `make final ROUTED=5_3_route_repair`, which
-  starts the threshold swaps from the same wires. The route stage also
-  ran a third pass that it throws away (`-droute_end_iter 2` runs passes
-  0 to 2), about half an hour. Both are described in the record and not
-  yet changed. Its sign-off run, views and own checks were running when
-  this README was written. B0 was not built on it.
+- Reproduction: build r11 is A0 rebuilt by `make` from an empty folder
+  and signed off, but not by `make signoff` in one go: that target also
+  builds B0, which did not fit in the session, and one step took
+  `ROUTED=5_3_route_repair` (above). Commit e76af84, made after the
+  build, lets the leaf round pass a no-edit round on without a route and
+  stops the route stage's thrown-away third pass; neither change alters a
+  database that build r11 kept, but the changed stages have not been run
+  on the block. A clean `make signoff` of A0 and B0 together is estimated
+  at about eight to nine hours here, more than a session.
 - B0 sign-off: the whole run on the first B0 database (build r9) ended in
   SIGNOFF FAIL (26 checks pass; `slack` open; `clocks` and `electrical`
   fail, each with its row in `signoff/pending`). Their causes were read
@@ -112,10 +101,11 @@ Open:
   section now says; it is the longest B0 path.
 - No release: release 1.0 waits for both steppings to pass from a clean
   checkout.
-- Thin margins on build r9: hold +3.1 ps at FF and setup +10.3 ps at SS;
-  build r11 has +0.3 ps of hold at FF in the flow's own timing. Sign-off's
-  `rtl` check rests 9 of 41,546 compare points on 20,000 random cycles
-  rather than a proof.
+- Thin margins: build r11 holds at FF by +0.3 ps (lane 3 `scale_q6` to
+  `scale_q7`, on the gate 6 leaf that the drive round moved) and sets up at
+  SS by +8.7 ps; build r9 had +3.1 and +10.3 ps. Sign-off's `rtl` check
+  rests 9 of 41,546 compare points on 20,000 random cycles rather than a
+  proof.
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
   ceiling of the locked limits' comment. The size check passes it at 1.5
   times its measure. The four lanes hold about 72,000 cells; a smaller
