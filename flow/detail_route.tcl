@@ -21,6 +21,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # minutes on passes 0 and 1 and r8's continued route 2 h 20 min converging
 # from them (runs/clean_rebuild_r10.rst). Routing starts only from a global
 # route with no overflow and no hot spot in the congestion map.
+# The router stops after the pass numbered above -droute_end_iter, so the
+# limit is the last pass's number: with 2, build r11 ran a third pass (about
+# half an hour) whose wires the stage then threw away.
 set route_passes 2
 
 # SNAPSHOTS
@@ -36,7 +39,7 @@ set work_dir [pwd]
 cd $snapshot_dir
 set status [catch {
   detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1 \
-    -droute_end_iter $route_passes
+    -droute_end_iter [expr {$route_passes - 1}]
 } message]
 cd $work_dir
 exec kill $cleaner

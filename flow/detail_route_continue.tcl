@@ -27,10 +27,12 @@
 # left. The Makefile then names the pin in REROUTE_PINS, and the next
 # session routes that pin's net again from its guides.
 #
-# A repair round that changed nothing (an empty REROUTE_NETS list and no net
-# without wires) has nothing to route: its database is written as it was
-# read. A stopped route (no REROUTE_NETS) is always routed on, for its
-# markers, which the database does not keep.
+# A repair round that changed nothing (an empty REROUTE_NETS list, which
+# names every net that the round left without wires) has nothing to route:
+# its database is written as it was read. Nets that had no wires before the
+# round either (13 in every routed database of this block, which the router
+# leaves so) do not count. A stopped route (no REROUTE_NETS) is always
+# routed on, for its markers, which the database does not keep.
 set build_dir [file normalize $::env(BUILD_DIR)]
 set stage [file rootname [file tail $::env(CONTINUE_OUT)]]
 read_db $::env(CONTINUE_ODB)
@@ -92,8 +94,8 @@ foreach net [$block getNets] {
 puts "Pins named by DRT-1231 so far: [llength $pins]; nets whose wires go now: $destroyed"
 puts "Nets without wires before the route: $unrouted"
 
-if {$::env(REROUTE_NETS) ne "" && $listed == 0 && $unrouted == 0 && ![llength $pins]} {
-  puts "Nothing to route: no net listed by the repair and none without wires"
+if {$::env(REROUTE_NETS) ne "" && $listed == 0 && ![llength $pins]} {
+  puts "Nothing to route: no net listed by the repair"
   puts "Router violations after the continued detailed route: 0 (not routed)"
   write_db $::env(CONTINUE_OUT)
   exit

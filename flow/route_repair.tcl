@@ -68,6 +68,16 @@ proc net_access {net} {
   }
   return [lsort $points]
 }
+# Nets that have no wires in the routed database already: 13 in every
+# routed database of this block (builds r8 and r11), which the router leaves
+# without wires when it converges. They are not the round's to route.
+set wireless_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    dict set wireless_before [$net getName] 1
+  }
+}
+puts "Nets without wires before the edits: [dict size $wireless_before]"
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -155,10 +165,13 @@ puts "Nets whose pins changed: [llength $rerouted]"
 
 # The repair's own buffering can remove the wires of a net whose pins it
 # leaves as they were (160 nets in the third trial). The router routes every
-# net without wires, so each is listed.
+# net without wires, so each is listed, unless it had none before the edits
+# either. A round whose list is empty is then not routed again (build r11's
+# leaf round listed the 13 such nets and started a route for them).
 set unwired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [lsearch -exact $rerouted [$net getName]] >= 0} continue
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [lsearch -exact $rerouted [$net getName]] >= 0
+      || [dict exists $wireless_before [$net getName]]} continue
   lappend rerouted [$net getName]
   incr unwired
 }
