@@ -326,8 +326,8 @@ What this build does not show
 - ``make signoff`` as one target: it builds B0 on A0's final database as
   well, which did not fit in the session, and B0 was not built.
 - The default leaf-round route: the build took ``ROUTED=5_3_route_repair``
-  after the leaf round made no edit. Commit e76af84 makes the default path
+  after the leaf round made no edit. Commit 3401ae7 makes the default path
   do the same without a route; it has not run on the block.
-- The route stage with ``-droute_end_iter 1`` (commit e76af84): the stage's
+- The route stage with ``-droute_end_iter 1`` (commit 3401ae7): the stage's
   database is the router's snapshot after pass 1 either way.
 - Margin: +0.3 ps of hold at FF.

@@ -27,7 +27,7 @@ target: the clock leaf round found no leaf to move, and the build went on
 with `make final ROUTED=5_3_route_repair`, which starts the threshold
 swaps from the drive round's route, the database that the leaf round
 would have passed on (its route stage would have routed 13 nets that have
-no wires in any routed database of this block; commit e76af84 stops that).
+no wires in any routed database of this block; commit 3401ae7 stops that).
 The earlier signed-off database, build r9 (`runs/closure_r9.rst`), was
 made stage by stage and lost with its machine; its figures stay in its
 record. Hand-off views were rebuilt from build r11 by `make views`; the
@@ -74,7 +74,7 @@ Open:
 - Reproduction: build r11 is A0 rebuilt by `make` from an empty folder
   and signed off, but not by `make signoff` in one go: that target also
   builds B0, which did not fit in the session, and one step took
-  `ROUTED=5_3_route_repair` (above). Commit e76af84, made after the
+  `ROUTED=5_3_route_repair` (above). Commit 3401ae7, made after the
   build, lets the leaf round pass a no-edit round on without a route and
   stops the route stage's thrown-away third pass; neither change alters a
   database that build r11 kept, but the changed stages have not been run
