@@ -113,10 +113,9 @@ Open:
 - Four mutants survive under A0's bars; the B0 runs kill the picker's
   write-check mutant, the starvation mutant does not exist in B0, and the
   slot-bit and one credit-rotation mutant survive (`runs/bench_mutants.rst`).
-- CI: a clean clone of commit f047b0b with an empty HOME passed (7
-  passed, 0 failed) in 16 min 25 s, beside build r11's synthesis and
-  placement. Later commits change only stages after scan stitching, which
-  CI does not run, and documents.
+- CI: a clean clone of commit 92508f4 with an empty HOME passed (7
+  passed, 0 failed) in 18 min 23 s on an otherwise idle machine (commit
+  f047b0b in 16 min 25 s beside build r11's first stages).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
