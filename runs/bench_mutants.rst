@@ -50,3 +50,48 @@ The mutant draw left four survivors under the bars (26 of 30 and 14 of 20):
 
 The mutant group ran again in CI after the fairness check was added (commit
 831affd) and passed with the same four survivors.
+
+Second look at 5 and 92
+-----------------------
+
+We went back to the two survivors that A0 keeps, to see whether the
+specification fixes anything that the bench could check. The same two changes
+now print as survivors 4 and 93.
+
+For each one we made a copy of the RTL with exactly that change
+(``last_position`` set to 3 instead of 2 in the case of two grants, and the
+slot bit inverted where the tag enters the lanes' control pipeline). We ran
+the bench's twelve runs on each copy and on the clean RTL with every output
+printed at every edge, and compared them. Every run passes on all three.
+
+- Mutant 92 gives the same outputs as the clean RTL at every edge of all
+  twelve runs. The specification's Picker section does fix the slot (slot A
+  when both are free), but the slot is not seen at the ports. When two rows
+  complete together, one is written at once and the other from the staging
+  row a cycle later, and no store read can fall between them, so which of the
+  two goes first never shows. A check would have to read the lanes' slot
+  outputs inside the design. Sign-off keeps the bench at the ports, and its
+  runs are repeated on the netlists, where that hierarchy is gone. The RTL is
+  frozen, so no assertion can go in beside the lanes' own slot checks either.
+- Mutant 5 is seen at the ports. The bank requests part from the clean RTL's
+  at edge 205 of ``test=backtoback`` and at edge 383 of ``test=zero_masks``,
+  where the limit of 8 binds, and the other ten runs are unchanged. In every
+  run the longest time a bank is passed over is the same on both copies (at
+  most 5 request edges, against the check's 6). The interface note bounds
+  only the outstanding count (Collectors and bank requests), and its Ordering
+  summary does not list banks that meet on the last credits. The
+  specification's Bank requests and credits section orders the grants from "a
+  bank that rotates each cycle, so that no bank starves", which the clean RTL
+  meets only as fairness, since its start bank moves only when the room runs
+  out.
+
+The test missing for mutant 5 is a prediction of ``rfreq_valid`` from the
+requests the bench has seen and its own outstanding count. It needs a stated
+rule: when fewer credits remain than banks requesting, grants go in bank order
+from a start bank, the start moves to the bank after the last one granted, and
+a bank allowed but no longer requesting leaves its credit unused for a cycle.
+That rule is the RTL's, not the specification's, so we did not write the test.
+For mutant 92 the missing test is an assertion on the lanes' slot outputs,
+which has no place that sign-off runs. Both stay as survivors. The bench, the
+B0 bench patch and the documents are unchanged, and B0's bench still passes
+(``b0_bench: 23 passed, 0 failed``).
