@@ -95,3 +95,20 @@ For mutant 92 the missing test is an assertion on the lanes' slot outputs,
 which has no place that sign-off runs. Both stay as survivors. The bench, the
 B0 bench patch and the documents are unchanged, and B0's bench still passes
 (``b0_bench: 23 passed, 0 failed``).
+
+``signoff run signoff/tulear_sfu.toml --only lock,design,bench,coverage,mutants
+-j 2`` on commit a7a7a10 gave::
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   PASS  bench        16 of 16 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 504 s
+           note: survivor 4 (all): rtl/tulear_sfu_credit.sv:66: bit 0 of a constant inverted in 'last_position = 2'(i);', in the logic of u_collect.u_credit.start_after (Yosys's $mux, pin B, bit 0 of 2)
+           note: survivor 6 (all): rtl/tulear_sfu_picker.sv:124: '!live1[w]' stuck at 1, in the logic of u_execute.u_picker.write_ok
+           note: survivor 93 (control): rtl/tulear_sfu_lanes.sv:64: u_execute.u_lanes.tag_q[5] inverted
+           note: survivor 100 (control): rtl/tulear_sfu_picker.sv:220: '!starving[w]' stuck at 0, in the logic of u_execute.u_picker.passed
+   figures: bench_cycles_per_instruction=8 bench_cycles_per_instruction_fma75=8
+
+The draws stand at 28 of 30 and 18 of 20 caught. The lock group had nothing
+to compare in this checkout, so it was run on its own, and it passed.
+Gate-level simulation and the other groups were not run.
