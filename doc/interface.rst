@@ -321,6 +321,11 @@ Ordering summary
      - Protocol error; held at the queue head
    * - Requests against a lowered CREDIT limit
      - Held until the count is below the limit
+   * - Banks requesting when fewer than four credits are free
+     - Allowed in bank order from a start bank, as many as the credits, and
+       the start bank moves to the bank after the last one allowed. The
+       allowed banks are decided a cycle ahead (specification, Bank requests
+       and credits)
 
 B0 stepping
 -----------

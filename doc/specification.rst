@@ -52,11 +52,47 @@ Bank requests and credits
 -------------------------
 
 Bank b's arbiter chooses round-robin among the collectors with an unrequested
-half in bank b. A global counter holds the outstanding count. Each cycle the
-grants are limited to (limit - outstanding) across the four banks, in bank order
-starting from a bank that rotates each cycle, so that no bank starves. Requests
+half in bank b. A collector offers its halves from the cycle after its
+operation leaves the dispatch queue, and a half is no longer offered from the
+cycle after its grant. A global counter holds the outstanding count. Requests
 leave from flops, and a grant is counted in the same cycle that it is made, so
 the count is never exceeded at the pins.
+
+A bank is granted in a cycle when it is requesting and allowed. The allowed
+banks are registered, so they are decided a cycle ahead, from the banks
+requesting then, the room (the limit less the outstanding count after that
+cycle's grants) and a start bank:
+
+- With a room of 4 or more, every bank is allowed and the start bank stays.
+- With less, the requesting banks are taken in bank order from the start bank,
+  and as many are allowed as the room holds (none when it is 0 or less). The
+  start bank then moves to the bank after the last one allowed, if any.
+
+The start bank is 0 after reset. A bank passed over is nearer the front next
+time, so no bank starves. Note that a bank allowed but no longer requesting
+leaves its credit unused for a cycle, and that a bank that starts to request
+while the room is below 4 waits a cycle even with credits free.
+
+At the pins the rule reads as follows, for the requests presented at edge n
+(``rfreq_valid`` sampled at edge n):
+
+- A bank is requesting for edge n when a collector has a half in that bank,
+  not presented at edge n-1 or earlier, of an operation that left the dispatch
+  queue in a cycle ending at edge n-2 or earlier. A packet leaves in the first
+  cycle after its transfer in which it is at the queue head and, for an
+  operation, its collector is free. A collector is free again in the cycle
+  that ends with the edge at which its ``sbr_free_valid`` pulse is sampled.
+- The room for edge n is the limit, less the requests presented at edge n-1
+  and earlier, plus the returns sampled at edge n-3 and earlier. A CREDIT
+  value counts from the third edge after the end of the cycle in which its
+  packet leaves the queue.
+- With a room of 4 or more, every bank requesting for edge n presents at edge
+  n.
+- With less, the banks requesting for edge n-1 are taken in the order s, s+1,
+  s+2, s+3 (mod 4) from the start bank s, and the first ones, as many as the
+  room, are allowed. A bank presents at edge n when it is allowed and
+  requesting for edge n. When any bank was allowed, s becomes the bank after
+  the last one allowed.
 
 Picker
 ------
