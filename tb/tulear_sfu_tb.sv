@@ -180,6 +180,15 @@ module tulear_sfu_tb;
   int         credit_limit = 8;
   int         credit_from [$];
   int         credit_value [$];
+  int         grant_limit = 8;                 // limit, start bank and banks of the credit grant rule
+  int         grant_limit_from [$];
+  int         grant_limit_value [$];
+  int         grant_start = 0;
+  bit [3:0]   requesting_before = 0;
+  bit         returned_before = 0;
+  bit [3:0]   grants_expected = 0;
+  string      grant_reason = "";
+  int         grant_bound_edges = 0;
   int         reach_max = 0;
   bit         prev_low = 0;
   int         reset_end_edge = 0;
@@ -251,6 +260,13 @@ module tulear_sfu_tb;
     credit_limit = 8;
     credit_from.delete();
     credit_value.delete();
+    grant_limit = 8;
+    grant_limit_from.delete();
+    grant_limit_value.delete();
+    grant_start = 0;
+    requesting_before = 0;
+    returned_before = 0;
+    grants_expected = 0;
     have_last_wp = 0;
     dispatched = 0;
     picked = 0;
@@ -794,6 +810,69 @@ module tulear_sfu_tb;
     end
   endfunction
 
+  // CREDIT GRANT RULE
+  // The banks allowed to present at the next edge are worked out at each edge from
+  // the banks that requested one edge earlier, the room and the start bank. The
+  // requests seen must be exactly the allowed banks that still request. Bench edge
+  // e reads the outputs that the pins sample at edge e+1.
+
+  // Banks with an unrequested half of an operation in its collector
+  function automatic bit [3:0] banks_requesting(int edge_);
+    bit [3:0] banks = 0;
+    for (int w = 0; w < 16; w++)
+      foreach (collector[w][i]) begin
+        Operation op = collector[w][i];
+        if (op.load_edge >= 0 && op.load_edge < edge_)
+          for (int k = 0; k < (op.nsrc ? 4 : 2); k++)
+            if (!op.requested[k])
+              banks[k < 2 ? op.src0[1:0] : op.src1[1:0]] = 1;
+      end
+    return banks;
+  endfunction
+
+  // count holds the requests presented up to this edge less the returns sampled before it.
+  function automatic void check_credit_grants(int edge_, int count);
+    bit [3:0] requesting;
+    bit [3:0] allowed = 0;
+    int room;
+    int left;
+    int last = -1;
+    if (s_rfreq_valid != grants_expected)
+      fail($sformatf("bank requests %b, where the credit grant rule allows %b (%s)",
+                     s_rfreq_valid, grants_expected, grant_reason));
+
+    while (grant_limit_from.size() != 0 && grant_limit_from[0] <= edge_) begin
+      grant_limit = grant_limit_value.pop_front();
+      void'(grant_limit_from.pop_front());
+    end
+    requesting = banks_requesting(edge_);
+    room = grant_limit - count - returned_before;
+
+    // Allowed banks for the next edge
+    left = room;
+    if (room >= 4) begin
+      allowed = 4'hF;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        int b = (grant_start + i) % 4;
+        if (requesting_before[b] && left > 0) begin
+          allowed[b] = 1;
+          left--;
+          last = b;
+        end
+      end
+      if (requesting_before != 0)
+        grant_bound_edges++;
+    end
+    grant_reason = $sformatf("room %0d, start bank %0d, banks requesting %b then %b",
+                             room, grant_start, requesting_before, requesting);
+    if (last >= 0)
+      grant_start = (last + 1) % 4;
+    grants_expected = allowed & requesting;
+    requesting_before = requesting;
+    returned_before = returning != null;
+  endfunction
+
   function automatic void process_requests(int edge_);
     int count = outstanding.size();
     int allowed = credit_allowed(edge_);
@@ -836,6 +915,7 @@ module tulear_sfu_tb;
       fail($sformatf("%0d bank requests outstanding against a CREDIT limit of %0d", count, allowed));
     if (count > reach_max)
       reach_max = count;
+    check_credit_grants(edge_, count);
     if (returning != null) begin
       foreach (outstanding[i])
         if (outstanding[i] == returning) begin
@@ -868,9 +948,16 @@ module tulear_sfu_tb;
     if (transfer && occupancy >= 2 && !head_leaves)
       fail("dispatch accepted into a full queue");
     if (head_leaves) begin
-      if (!disp_queue[0].is_config)
+      if (!disp_queue[0].is_config) begin
+        disp_queue[0].op.load_edge = edge_;
         if (disp_queue[0].op.busy_dispatch)
           held_until = edge_ + 4;
+      end
+      // The room takes a new limit two edges after its packet leaves.
+      if (disp_queue[0].credit >= 0) begin
+        grant_limit_from.push_back(edge_ + 2);
+        grant_limit_value.push_back(disp_queue[0].credit);
+      end
       void'(disp_queue.pop_front());
     end
     if (!transfer)
@@ -892,8 +979,9 @@ module tulear_sfu_tb;
         if (p.address == 8'h00)
           mode_flush = p.data[0];
         if (p.address == 8'h01) begin
+          entry.credit = p.data[3:0] == 0 ? 1 : p.data[3:0] > 8 ? 8 : int'(p.data[3:0]);
           credit_from.push_back(edge_ + CREDIT_EDGES);
-          credit_value.push_back(p.data[3:0] == 0 ? 1 : p.data[3:0] > 8 ? 8 : int'(p.data[3:0]));
+          credit_value.push_back(entry.credit);
         end
       end else begin
         Operation op = make_operation(p, edge_);
@@ -1712,6 +1800,7 @@ module tulear_sfu_tb;
       fail("outputs active after the drain");
     $display("%0d operations released since the last reset, %0d SFU halves and %0d FMA results checked, ROB peak %0d, %0d edges",
              released, halves_checked, fma_checked, rob_max, edge_count);
+    $display("%0d edges with fewer than four credits free and a bank requesting", grant_bound_edges);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors", errors);
     else

@@ -14,6 +14,7 @@ class Operation;
   bit   [3:0]  returned = 0;
   int          returned_edge = 0;
   int          dispatch_edge = 0;
+  int          load_edge = -1;             // left the dispatch queue
   bit          busy_dispatch = 0;          // sent to a busy collector on purpose
   int          directed = 0;               // row of the directed case file, else -1
 endclass
@@ -86,5 +87,6 @@ endclass
 class QueueEntry;
   int          transfer_edge = 0;
   bit          is_config = 0;
+  int          credit = -1;                // CREDIT value, else -1
   Operation    op;
 endclass
