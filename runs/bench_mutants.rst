@@ -112,3 +112,48 @@ B0 bench patch and the documents are unchanged, and B0's bench still passes
 The draws stand at 28 of 30 and 18 of 20 caught. The lock group had nothing
 to compare in this checkout, so it was run on its own, and it passed.
 Gate-level simulation and the other groups were not run.
+
+Grant order written down and checked
+------------------------------------
+
+We then wrote the frozen RTL's grant rule into the specification's Bank
+requests and credits section, edge by edge at the pins, and added a row for
+banks meeting on the last credits to the interface note's Ordering summary.
+The allowed banks are decided a cycle ahead from the banks requesting then, the
+room and a start bank. With a room below 4 they are taken in bank order from the
+start bank, and the start bank moves to the bank after the last one allowed.
+
+The bench now predicts ``rfreq_valid`` at every edge from that text (the
+operations it has seen leave the dispatch queue, the requests it has seen, its
+returns and the CREDIT limit in force) and fails on any other set of requests.
+It prints how many edges had fewer than four credits free with a bank
+requesting, from 8 (``test=busy_head``) to 1,862 (``test=credits``). On a copy
+of the RTL with exactly mutant 4's change (``last_position`` set to 3 for the
+case of two grants and bank position 2) two of the twelve runs fail, at the
+edges where the ports part::
+
+   test=backtoback  BENCH FAIL: edge 205: bank requests 0010, where the credit grant rule allows 0001 (room 1, start bank 0, banks requesting 1011 then 0011)
+   test=zero_masks  BENCH FAIL: edge 383: bank requests 0011, where the credit grant rule allows 1001 (room 2, start bank 3, banks requesting 1011 then 1011)
+
+The clean RTL passes all twelve. B0 requests banks as A0 does, so the check
+goes into the B0 bench unchanged. The B0 bench patch was regenerated with the
+same edits at new line numbers, and ``make b0_bench`` gave ``b0_bench: 23
+passed, 0 failed``. On a B0 copy with the same change, 9 of the 23 runs fail
+on the check.
+
+``signoff run signoff/tulear_sfu.toml --only design,bench,coverage,mutants -j
+2`` on commit 94b1360 gave::
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 116 s
+   PASS  mutants      2 of 2 items passed, 461 s
+           note: survivor 6 (all): rtl/tulear_sfu_picker.sv:124: '!live1[w]' stuck at 1, in the logic of u_execute.u_picker.write_ok
+           note: survivor 93 (control): rtl/tulear_sfu_lanes.sv:64: u_execute.u_lanes.tag_q[5] inverted
+           note: survivor 100 (control): rtl/tulear_sfu_picker.sv:220: '!starving[w]' stuck at 0, in the logic of u_execute.u_picker.passed
+   figures: bench_cycles_per_instruction=8 bench_cycles_per_instruction_fma75=8
+
+Mutant 4 is caught by ``test=backtoback``, and the draws stand at 29 of 30 and
+18 of 20. ``signoff lock`` passed on its own. Gate-level simulation and the
+other groups were not run, and the B0 sign-off configuration's mutant group was
+not run either.

@@ -110,9 +110,11 @@ Open:
   ceiling of the locked limits' comment. The size check passes it at 1.5
   times its measure. The four lanes hold about 72,000 cells; a smaller
   design needs narrower lane arithmetic and accuracy bars agreed with it.
-- Four mutants survive under A0's bars; the B0 runs kill the picker's
+- Three mutants survive under A0's bars, since the bench's grant-order check
+  catches the credit-rotation mutant. The B0 runs kill the picker's
   write-check mutant, the starvation mutant does not exist in B0, and the
-  slot-bit and one credit-rotation mutant survive (`runs/bench_mutants.rst`).
+  slot-bit mutant survives; B0's mutant group has not been run since the
+  grant-order check was added (`runs/bench_mutants.rst`).
 - CI: a clean clone of commit 92508f4 with an empty HOME passed (7
   passed, 0 failed) in 18 min 23 s on an otherwise idle machine (commit
   f047b0b in 16 min 25 s beside build r11's first stages).
