@@ -325,9 +325,35 @@ What this build does not show
 
 - ``make signoff`` as one target: it builds B0 on A0's final database as
   well, which did not fit in the session, and B0 was not built.
-- The default leaf-round route: the build took ``ROUTED=5_3_route_repair``
-  after the leaf round made no edit. Commit 3401ae7 makes the default path
-  do the same without a route; it has not run on the block.
+- The default leaf-round route on an empty build folder (see the next
+  section for the same stages run on a copy of this build).
 - The route stage with ``-droute_end_iter 1`` (commit 3401ae7): the stage's
   database is the router's snapshot after pass 1 either way.
 - Margin: +0.3 ps of hold at FF.
+
+Default leaf path on a copy of the build
+----------------------------------------
+
+After commit 3401ae7 we ran the default path from the drive round's route
+on a copy of build r11's folder, with the files of commit d0b7f27 and 6
+threads: ``make final`` with ``5_3_route_repair.odb`` and its SPEF taken as
+they were (``make -o``), so that the leaf round, its route, the extraction,
+the threshold swaps, fill and GDS ran again. Its log::
+
+   Nets without wires before the edits: 13
+   Clock leaves with a register clock pin over 60 ps: 1
+   left: leaf clock_delay_net_803, whose buffer is 1.8 um from the middle of its registers
+   Clock leaf repair: 0 leaf buffers moved
+   Cells after the edits: 0 added, 0 removed, 0 resized, 0 moved
+   Nothing to route: no net listed by the repair
+   5_4_leaf_repair_placed: 185 s
+   5_4_leaf_repair: 5 s in 1 sessions
+   5_3_vt_swap: 604 s
+   Timing after 5_3_vt_swap: slow setup 8.7 ps, hold 11.1 ps; fast setup 317.5 ps, hold 0.3 ps, TNS 0.0 ps
+
+The threshold-swap log equals build r11's apart from its clock times, and
+the final DEF and netlist are identical to build r11's (the GDS differs only
+in its header's date). The default ``make final`` therefore reaches build
+r11's final database without a step taken by hand. The route stage's change
+in the same commit (``-droute_end_iter 1``) was not run, since it needs the
+route from the start.
