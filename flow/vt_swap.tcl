@@ -266,6 +266,68 @@ if {$hold_before < 0} {
   }
 }
 
+# SLEW
+# A driver whose net has a pin within 10 ps of the Liberty slew limit
+# (320 ps) at either corner takes the next faster flavour, at most twice.
+# The B0 ECO reuses freed A0 cells, and on B0's routed wires one INVx1 with
+# a new net of 15 loads reached 362 ps at SS (runs/b0_r11.rst). Flops and
+# the clock tree's cells are left, as in the rounds above.
+set slew_target 310
+proc slew_pins {} {
+  set_max_transition $::slew_target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+for {set step 1} {$step <= 2} {incr step} {
+  set pins [slew_pins]
+  set drivers {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "left: port $name"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      set output [$inst getFirstOutput]
+      lassign [flavour [[$inst getMaster] getName]] base vt
+      if {[[$inst getMaster] isSequential] || $base eq "" || [regexp {^(ICG|DHLx|DLL)} $base]
+          || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+        puts "left: driver [get_full_name $driver] of $name"
+        continue
+      }
+      set faster [dict get {R L L SL SL {}} $vt]
+      if {$faster eq "" || [get_lib_cells -quiet */${base}_ASAP7_75t_$faster] eq ""} {
+        puts "left: driver [get_full_name $driver] of $name, with no faster flavour"
+        continue
+      }
+      dict set cell_of [get_full_name $cell] $cell
+      dict set drivers [get_full_name $cell] [list [[$inst getMaster] getName] ${base}_ASAP7_75t_$faster]
+    }
+  }
+  puts "slew step $step: [llength $pins] pins within 10 ps of the limit, [dict size $drivers] drivers swapped"
+  if {![dict size $drivers]} break
+  dict for {name masters} $drivers {
+    if {![dict exists $swaps $name]} {
+      dict set swaps $name [lindex $masters 0]
+    }
+    swap_cell $name [lindex $masters 1]
+  }
+  read_wires
+}
+puts "Pins within 10 ps of the slew limit after the swaps: [llength [slew_pins]]"
+
 set counts {}
 dict for {name master} $swaps {
   set now [[[sta::sta_to_db_inst [dict get $cell_of $name]] getMaster] getName]
