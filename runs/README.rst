@@ -459,6 +459,16 @@ Each run's record is the file named in the last column.
      - 0 router violations; no judged DRC marker
      - 15,759
      - closure_r11.rst
+   * - B0 ECO on build r11, routed, repair round, final, sign-off
+     - 3e5ceb6 and eco/b0_rtl.patch
+     - sign-off (SIGNOFF FAIL: electrical open; slack and clocks pass but their old pending rows remained)
+     - +23.5 (-371.9 before the repair round)
+     - 0.0
+     - +4.7 FF, +11.1 TT, +17.1 SS
+     - 0
+     - 0 router violations, no DRC marker in the judged rules
+     - 15,746
+     - b0_r11.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

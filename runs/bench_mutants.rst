@@ -157,3 +157,18 @@ Mutant 4 is caught by ``test=backtoback``, and the draws stand at 29 of 30 and
 18 of 20. ``signoff lock`` passed on its own. Gate-level simulation and the
 other groups were not run, and the B0 sign-off configuration's mutant group was
 not run either.
+
+With the grant rule checked, ``signoff run signoff/tulear_sfu.toml --only
+gatesim,bench,coverage -j 3`` on build r11's netlists (commit 98cb136)
+gave::
+
+   PASS  bench        16 of 16 items passed, 95 s
+   PASS  coverage     3 of 3 items passed, 97 s
+   PASS  gatesim      24 of 24 items passed, 402 s
+
+B0's whole sign-off run on its build r11 database (``runs/b0_r11.rst``)
+passed its mutant group on the same bench, with survivors 16
+(``tulear_sfu_staging.sv:67``, bit 59 of ``a_row`` stuck at 1 in the
+staged row's select), 92 (the slot bit) and 107 (``tulear_sfu_picker.sv:144``,
+``|(slot_b & window)`` stuck at 1 in ``b_free``) of its own draw. Survivors
+16 and 107 have not been studied.

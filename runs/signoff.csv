@@ -15,15 +15,15 @@ tulear_sfu,timed_endpoints,55866
 tulear_sfu,wire_length_um,712081
 tulear_sfu_b0,bench_cycles_per_instruction,7.519
 tulear_sfu_b0,bench_cycles_per_instruction_fma75,7.804
-tulear_sfu_b0,cell_area_um2,15743.8
+tulear_sfu_b0,cell_area_um2,15745.5
 tulear_sfu_b0,core_area_um2,46520.6
 tulear_sfu_b0,die_area_um2,47470.6
 tulear_sfu_b0,excepted_endpoints,0
 tulear_sfu_b0,exceptions,4
-tulear_sfu_b0,hold_slack_ns,-0.001058
+tulear_sfu_b0,hold_slack_ns,0.00468
 tulear_sfu_b0,period_ns,1.25
-tulear_sfu_b0,power_mw,104.169
-tulear_sfu_b0,setup_slack_ns,-0.049252
+tulear_sfu_b0,power_mw,104.162
+tulear_sfu_b0,setup_slack_ns,0.023489
 tulear_sfu_b0,synth_cells,107242
 tulear_sfu_b0,timed_endpoints,55732
-tulear_sfu_b0,wire_length_um,742291
+tulear_sfu_b0,wire_length_um,742038

@@ -30,8 +30,10 @@ would have passed on (its route stage would have routed 13 nets that have
 no wires in any routed database of this block; commit 3401ae7 stops that).
 The earlier signed-off database, build r9 (`runs/closure_r9.rst`), was
 made stage by stage and lost with its machine; its figures stay in its
-record. Hand-off views were rebuilt from build r11 by `make views`; the
-B0 stepping was not built on it.
+record. Hand-off views were rebuilt from build r11 by `make views`. The
+B0 stepping was built on build r11's final database by `make b0_final`
+from an empty B0 folder, on the files of commit d0b7f27
+(`runs/b0_r11.rst`).
 
 | Target | A0, build r11 | Status |
 | --- | --- | --- |
@@ -52,7 +54,7 @@ B0 stepping was not built on it.
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
 | Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,188 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs; sign-off's function groups on the B0 RTL pass (7.52 cycles per instruction with skipping on the bench's masks); ECO on build r9's final database: 337 cells added or moved (limit 400), equal to the B0 netlist in 16,384 random cycles, routed to convergence with no violation; whole sign-off run: SIGNOFF FAIL, 26 checks pass, `slack` open (setup -49.3 ps at SS, hold -1.1 ps at FF, in the picker's new logic), `clocks` (85.1 ps clock slew at TT on one sequencer leaf) and `electrical` (324.4 ps on 17 scan-enable pins) fail; own checks pass; views built. A second B0 build with the fixes for all three was cut off after its repair round's placement (`runs/b0_r9b.rst`) | open (`signoff/pending`) |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs (7.52 cycles per instruction with skipping on the bench's masks, 7.80 with FMA in three cycles of four). ECO on build r11's final database: 376 cells added or moved on the final database (limit 400), equal to the B0 netlist over 16,384 random cycles, both routes converged with no violation. Whole sign-off run: SIGNOFF FAIL, 26 checks pass; setup +23.5 ps at SS and hold +4.7 ps at FF, clock slew and skew pass, and `electrical` open (362.5 ps at SS on the 15 loads of one new net driven by a reused A0 INVx1); own checks pass. The threshold-swap stage now swaps such a driver (one RVT to LVT clears it in the flow's timing), which sign-off has not yet read | open (`signoff/pending`) |
 
 ## Status
 
@@ -76,26 +78,27 @@ Open:
   builds B0, which did not fit in the session, and one step took
   `ROUTED=5_3_route_repair` (above). Commit 3401ae7, made after the
   build, lets the leaf round pass a no-edit round on without a route and
-  stops the route stage's thrown-away third pass; neither change alters a
-  database that build r11 kept, but the changed stages have not been run
+  stops the route stage's thrown-away third pass. Run afterwards on a copy
+  of build r11's folder, the default `make final` reached build r11's
+  final DEF and netlist exactly; the route stage's change has not been run
   on the block. A clean `make signoff` of A0 and B0 together is estimated
-  at about eight to nine hours here, more than a session.
-- B0 sign-off: the whole run on the first B0 database (build r9) ended in
-  SIGNOFF FAIL (26 checks pass; `slack` open; `clocks` and `electrical`
-  fail, each with its row in `signoff/pending`). Their causes were read
-  on that database (`runs/b0_r9b.rst`): the ECO hung 26 new flops on one
-  30-sink clock leaf from which the patch had removed 20, and 15 on one
-  BUFx3 scan-enable net; and its new nets were routed around A0's wires at
-  two to four times their half-perimeter, so placement's +32.0 ps became
-  -286.9 ps (-49.3 ps after 205 threshold swaps, hold -1.1 ps at FF). The
-  ECO now gives a leaf or scan-enable net no more new flops than the
-  patch removed from it, and a sizing-only repair round on B0's routed
-  wires precedes the threshold swaps (commit ad0694a). A second B0 build
-  with these changes routed to convergence in one session and its repair
-  round estimated +21.5 ps from -299.2 ps, but the machine stopped during
-  the repair round's route; nothing after it was measured. Sign-off runs
-  A0's twelve bench runs on B0's netlists; the B0 bench runs were made on
-  the RTL (`make b0_bench`).
+  at about nine hours here (A0 about 5 h 20 min to the GDS, B0 4 h 16 min
+  from A0's final database, and the two sign-off runs), more than a
+  session.
+- B0 sign-off: the whole run on B0 built from build r11 ended in SIGNOFF
+  FAIL with one miss, signal slew (`electrical`, 362.5 ps at SS against
+  320 ps on the 15 loads of `b0_eco_n_44`). The ECO put that new net on a
+  freed A0 INVx1 and sized it on placement wires, and the repair round
+  sizes for setup only. `slack` and `clocks` failed only because their rows
+  from build r9's B0 were still pending; their checks pass (setup +23.5 ps,
+  clock slew within 60 ps), so the room rule and the repair round of
+  commit ad0694a fixed build r9's misses on routed wires. The threshold-swap
+  stage now swaps the driver of any pin within 10 ps of the slew limit to a
+  faster flavour, which moves no wire; on B0's routed wires this swaps that
+  inverter alone and leaves no pin within 10 ps. Sign-off has not yet run
+  on a B0 database made with that swap. Each B0 route stopped once with
+  DRT-1231 on a net that the ECO had not touched, and the next session
+  converged (`runs/b0_r11.rst`).
 - The B0 picker computes its window check in the pick cycle from
   registered counts and reservation flops, which the specification's B0
   section now says; it is the longest B0 path.
@@ -103,7 +106,8 @@ Open:
   checkout.
 - Thin margins: build r11 holds at FF by +0.3 ps (lane 3 `scale_q6` to
   `scale_q7`, on the gate 6 leaf that the drive round moved) and sets up at
-  SS by +8.7 ps; build r9 had +3.1 and +10.3 ps. Sign-off's `rtl` check
+  SS by +8.7 ps; build r9 had +3.1 and +10.3 ps. B0's repair round added
+  hold buffers on that A0 path, so B0 holds at FF by +4.7 ps. Sign-off's `rtl` check
   rests 9 of 41,546 compare points on 20,000 random cycles rather than a
   proof.
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
@@ -113,11 +117,14 @@ Open:
 - Three mutants survive under A0's bars, since the bench's grant-order check
   catches the credit-rotation mutant. The B0 runs kill the picker's
   write-check mutant, the starvation mutant does not exist in B0, and the
-  slot-bit mutant survives; B0's mutant group has not been run since the
-  grant-order check was added (`runs/bench_mutants.rst`).
-- CI: a clean clone of commit 92508f4 with an empty HOME passed (7
-  passed, 0 failed) in 18 min 23 s on an otherwise idle machine (commit
-  f047b0b in 16 min 25 s beside build r11's first stages).
+  slot-bit mutant survives. With the grant-order check, B0's sign-off run
+  passed its mutant group with survivors 16, 92 and 107 of its own draw,
+  and A0's bench, coverage and gate-level simulation groups passed again on
+  build r11's netlists (`runs/bench_mutants.rst`).
+- CI: a clean clone of commit 98cb136 with an empty HOME passed (7
+  passed, 0 failed) in 28 min 23 s while B0's repair round and its route
+  used 14 of the 15 cores; commit 92508f4 took 18 min 23 s on an otherwise
+  idle machine.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
