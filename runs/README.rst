@@ -469,6 +469,16 @@ Each run's record is the file named in the last column.
      - 0 router violations, no DRC marker in the judged rules
      - 15,746
      - b0_r11.rst
+   * - B0 on build r11, slew swap in the threshold-swap stage, sign-off: SIGNOFF PASS
+     - 3e5ceb6 and eco/b0_rtl.patch
+     - final database, GDS, whole sign-off run
+     - +23.5
+     - 0.0
+     - +4.7 FF, +11.1 TT, +17.1 SS
+     - 0
+     - 0 router violations, no DRC marker in the judged rules
+     - 15,746
+     - b0_r11.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

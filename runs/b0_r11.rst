@@ -173,3 +173,45 @@ simulation-based function groups of sign-off ran on the bench that checks
 the credit grant rule (``runs/bench_mutants.rst``): bench, coverage,
 gate-level simulation and mutants pass, with survivors 16, 92 and 107 in
 B0's draw.
+
+Second sign-off, with the slew swap
+-----------------------------------
+
+With commit 61b238f, ``make b0_final`` ran the B0 folder's threshold-swap
+stage and the final stage again on the same routed database (891 s with
+the GDS)::
+
+   slew step 1: 15 pins within 10 ps of the limit, 1 drivers swapped
+   slew step 2: 0 pins within 10 ps of the limit, 0 drivers swapped
+   Threshold swaps kept: {R to L} 1
+   Timing after 5_3_vt_swap: slow setup 23.5 ps, hold 17.1 ps; fast setup 311.7 ps, hold 4.7 ps, TNS 0.0 ps
+   PASS eco_count: 376 cells added or moved, limit 400
+
+With no B0 row left in ``signoff/pending``, the same command
+(``--record -j 10``, 3,017 s) gave::
+
+   PASS  electrical   13 of 13 items passed, 741 s
+   PASS  slack        36 of 36 items passed, 755 s
+   PASS  clocks       10 of 10 items passed, 3008 s
+   PASS  frozen       6 of 6 items passed, 667 s
+   PASS  mutants      2 of 2 items passed, 504 s
+   PASS  drc          3 of 3 items passed, 2259 s
+   figures: bench_cycles_per_instruction=7.519 bench_cycles_per_instruction_fma75=7.804 ... cell_area_um2=15745 ... power_mw=104.16 period_ns=1.25 setup_slack_ns=0.023489 hold_slack_ns=0.00468
+   SIGNOFF PASS tulear_sfu_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst signal slew is now 299.7 ps at SS, at a write-port flop's D pin
+that A0 has too. Timing is that of the first run: setup +23.5 ps at SS,
+hold +4.7 ps at FF. The own checks ran again on this final database and
+gave the same ten ``ok`` lines and 1.06% and 1.03% of IR drop.
+
+What this build does not show
+-----------------------------
+
+- ``make signoff`` in one go: A0 came from build r11's folder and B0 was
+  built on it in a session of its own.
+- That the ECO reproduces from a new A0 build: build r11 is one A0 database.
+- The 13 nets whose access points the ECO's pin access changed while their
+  wires stayed: the ECO does not compare access points, as the A0 repair
+  rounds do. The router raised no violation on them, but whether they
+  cost the two DRT-1231 sessions was not checked.
+- Survivors 16 and 107 of B0's mutant draw were not studied.

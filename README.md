@@ -32,7 +32,9 @@ The earlier signed-off database, build r9 (`runs/closure_r9.rst`), was
 made stage by stage and lost with its machine; its figures stay in its
 record. Hand-off views were rebuilt from build r11 by `make views`. The
 B0 stepping was built on build r11's final database by `make b0_final`
-from an empty B0 folder, on the files of commit d0b7f27
+from an empty B0 folder, on the files of commit d0b7f27, and its
+threshold-swap and final stages ran again with commit 61b238f; its whole
+sign-off run ended in **SIGNOFF PASS** for `tulear_sfu_b0`
 (`runs/b0_r11.rst`).
 
 | Target | A0, build r11 | Status |
@@ -54,7 +56,7 @@ from an empty B0 folder, on the files of commit d0b7f27
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
 | Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,188 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs (7.52 cycles per instruction with skipping on the bench's masks, 7.80 with FMA in three cycles of four). ECO on build r11's final database: 376 cells added or moved on the final database (limit 400), equal to the B0 netlist over 16,384 random cycles, both routes converged with no violation. Whole sign-off run: SIGNOFF FAIL, 26 checks pass; setup +23.5 ps at SS and hold +4.7 ps at FF, clock slew and skew pass, and `electrical` open (362.5 ps at SS on the 15 loads of one new net driven by a reused A0 INVx1); own checks pass. The threshold-swap stage now swaps such a driver (one RVT to LVT clears it in the flow's timing), which sign-off has not yet read | open (`signoff/pending`) |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs (7.52 cycles per instruction with skipping on the bench's masks, 7.80 with FMA in three cycles of four). ECO on build r11's final database: 376 cells added or moved (limit 400), equal to the B0 netlist over 16,384 random cycles, both routes converged with no violation. Whole sign-off run on B0's final database: **SIGNOFF PASS** for `tulear_sfu_b0`, 29 checks pass and five do not apply; setup +23.5 ps at SS, hold +4.7 ps at FF, worst slew 299.7 ps; own checks pass (`runs/b0_r11.rst`) | met (sign-off), not yet from one `make signoff` |
 
 ## Status
 
@@ -69,7 +71,10 @@ check (scan shift through all 16 chains, four-state after reset, the
 targets, each also failing on its bad inputs). A0's hand-off views (GDS,
 netlist, LEF, SPEF, each mode's SDC, slow and fast Liberty each from a
 session of its own, pin order) were built from build r11 by `make views`;
-they are not committed.
+they are not committed. B0's layout: the ECO on build r11's final
+database, routed and repaired, passes the whole sign-off run and every own
+check on its final views, with the scan shift running through the ECO's
+36 new flops.
 
 Open:
 
@@ -85,25 +90,20 @@ Open:
   at about nine hours here (A0 about 5 h 20 min to the GDS, B0 4 h 16 min
   from A0's final database, and the two sign-off runs), more than a
   session.
-- B0 sign-off: the whole run on B0 built from build r11 ended in SIGNOFF
-  FAIL with one miss, signal slew (`electrical`, 362.5 ps at SS against
-  320 ps on the 15 loads of `b0_eco_n_44`). The ECO put that new net on a
-  freed A0 INVx1 and sized it on placement wires, and the repair round
-  sizes for setup only. `slack` and `clocks` failed only because their rows
-  from build r9's B0 were still pending; their checks pass (setup +23.5 ps,
-  clock slew within 60 ps), so the room rule and the repair round of
-  commit ad0694a fixed build r9's misses on routed wires. The threshold-swap
-  stage now swaps the driver of any pin within 10 ps of the slew limit to a
-  faster flavour, which moves no wire; on B0's routed wires this swaps that
-  inverter alone and leaves no pin within 10 ps. Sign-off has not yet run
-  on a B0 database made with that swap. Each B0 route stopped once with
-  DRT-1231 on a net that the ECO had not touched, and the next session
-  converged (`runs/b0_r11.rst`).
+- B0 sign-off rests on one B0 build on one A0 database. Its first
+  sign-off run failed signal slew only (362.5 ps at SS on the 15 loads of
+  a new net that the ECO had put on a freed A0 INVx1); the threshold-swap
+  stage now swaps such a driver to a faster flavour, and the second run
+  passed. Each B0 route stopped once with DRT-1231 on a net that the ECO
+  had not touched, and its next session converged; the ECO does not yet
+  compare access points as the A0 repair rounds do (13 nets with wires
+  changed access). B0's hand-off views were built by `make b0_views`;
+  they are not committed.
 - The B0 picker computes its window check in the pick cycle from
   registered counts and reservation flops, which the specification's B0
   section now says; it is the longest B0 path.
-- No release: release 1.0 waits for both steppings to pass from a clean
-  checkout.
+- No release: both steppings pass sign-off, but release 1.0 waits for
+  them to pass from one `make signoff` on a clean checkout.
 - Thin margins: build r11 holds at FF by +0.3 ps (lane 3 `scale_q6` to
   `scale_q7`, on the gate 6 leaf that the drive round moved) and sets up at
   SS by +8.7 ps; build r9 had +3.1 and +10.3 ps. B0's repair round added
