@@ -62,15 +62,13 @@ hides hold misses at the receivers above, and asked for up to 22 ps more
 hold at the inputs than the block needs. A0's models of build r9
 were written again with the corrected script.
 
-These are A0's views, built from build r9 (``runs/closure_r9.rst``), whose
-whole sign-off run passes. The B0 views are built by the same rules in the
-B0 folder (``make b0_views``) from B0's own final database, the ECO on
-build r9 (``runs/b0_eco_trial.rst``). B0's abstract (LEF) and pin-order
-view are byte for byte A0's, as a comparison of the two files showed; its
-netlist, layout, parasitics and timing models are its own. B0's timing
-misses (setup -49.3 ps at SS in its picker logic, hold -1.1 ps at FF, in
-the flow's own timing), so its timing models describe a block that does
-not yet meet 800 MHz at SS; the README gives its sign-off state.
+These are A0's views, built from build r11 (``runs/closure_r11.rst``),
+whose whole sign-off run passes. The B0 views are built by the same rules in
+the B0 folder (``make b0_views``) from B0's own final database, the ECO on
+build r11 (``runs/b0_r11.rst``), whose whole sign-off run passes as well.
+B0's abstract (LEF) and pin-order view are byte for byte A0's, as a
+comparison of the two files of build r11 and its B0 showed; its netlist,
+layout, parasitics and timing models are its own.
 
 Pin order
 ---------
