@@ -121,10 +121,11 @@ Open:
   passed its mutant group with survivors 16, 92 and 107 of its own draw,
   and A0's bench, coverage and gate-level simulation groups passed again on
   build r11's netlists (`runs/bench_mutants.rst`).
-- CI: a clean clone of commit 98cb136 with an empty HOME passed (7
-  passed, 0 failed) in 28 min 23 s while B0's repair round and its route
-  used 14 of the 15 cores; commit 92508f4 took 18 min 23 s on an otherwise
-  idle machine.
+- CI: a clean clone of commit e8d72e5 with an empty HOME passed (7
+  passed, 0 failed) in 20 min 21 s on an otherwise idle machine, 21 s over
+  the 20 minutes aimed at (commit 92508f4, before the bench's grant-order
+  check, took 18 min 23 s; commit 98cb136 took 28 min 23 s beside B0's
+  route).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
