@@ -1,7 +1,7 @@
 diff -ruN a/rtl/tulear_sfu_execute.sv b/rtl/tulear_sfu_execute.sv
 --- a/rtl/tulear_sfu_execute.sv
 +++ b/rtl/tulear_sfu_execute.sv
-@@ -49,6 +49,7 @@
+@@ -50,6 +50,7 @@
    // Pick and sequencer
    logic              pick_slot;
    logic              pick_nsrc;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/tulear_sfu_execute.sv b/rtl/tulear_sfu_execute.sv
    logic              sequencer_free;
    logic              start;
    logic [3:0]        read_warp;
-@@ -123,7 +124,8 @@
+@@ -124,7 +125,8 @@
      .pick_valid     (pick_valid),
      .pick_warp      (pick_warp),
      .pick_slot      (pick_slot),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/tulear_sfu_execute.sv b/rtl/tulear_sfu_execute.sv
    );
  
    // BEAT SEQUENCER AND OPERAND READ
-@@ -136,6 +138,7 @@
+@@ -137,6 +139,7 @@
      .pick_warp      (pick_warp),
      .pick_slot      (pick_slot),
      .pick_nsrc      (pick_nsrc),
@@ -27,7 +27,7 @@ diff -ruN a/rtl/tulear_sfu_execute.sv b/rtl/tulear_sfu_execute.sv
      .pick_rob_op    (alloc_op),
      .sequencer_free (sequencer_free),
      .start          (start),
-@@ -143,7 +146,6 @@
+@@ -144,7 +147,6 @@
      .rob_op         (read_rob_op),
      .op_func        (col_func[read_warp]),
      .op_flush       (col_flush[read_warp]),

@@ -324,8 +324,8 @@ source flow/report_corners.tcl
 # SCAN PATHS
 # The functional SDC holds scan_en at 0, which leaves every path into an SI
 # pin untimed. The case is lifted for repair, so that those paths get their
-# hold buffers under clk. scan_en itself stays untimed here: it is static in
-# func, and shift mode gives it 3 ns of a 10 ns cycle.
+# hold buffers under clk. Paths from scan_en itself are false under clk,
+# since func holds it at 0; the shift constraints time it against tclk.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 

@@ -156,6 +156,7 @@ module tulear_sfu
     .clk          (core_clk),
     .rst_n        (rst_n),
     .rst          (rst),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .col_ready    (col_ready),
     .col_func     (col_func),

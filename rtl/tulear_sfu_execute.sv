@@ -5,6 +5,7 @@ module tulear_sfu_execute
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst,
+  input  logic              test_mode,
   input  logic              scan_en,
 
   // COLLECTORS
@@ -172,6 +173,7 @@ module tulear_sfu_execute
   tulear_sfu_lanes u_lanes (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .in_valid    (issue_valid),
     .in_func     (issue_func),

@@ -4,6 +4,7 @@ module tulear_sfu_lanes
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,   // assertions only
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [2:0]   in_func,
@@ -189,9 +190,10 @@ module tulear_sfu_lanes
     out_data_b <= next_data_b;
   end
 
-  // The issuer never lets two leaving beats share a slot
+  // The issuer never lets two leaving beats share a slot. In test mode the
+  // registers load scan data, so the check holds only in functional mode.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_mode) begin
       assert (!(take_base && take_scaled && tag_q[BASE_LAST].slot == tag_q[SCALED].slot));
       assert (!(take_base && take_late && tag_q[BASE_LAST].slot == tag_q[LATE_LAST].slot));
       assert (!(take_scaled && take_late && tag_q[SCALED].slot == tag_q[LATE_LAST].slot));
