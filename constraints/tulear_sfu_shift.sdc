@@ -6,8 +6,8 @@ set_clock_uncertainty -hold 10 [get_clocks tclk]
 # MODE
 # The clock mux passes tclk in shift mode.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its SI input and every clock gate is open in shift mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its input delay is timed to every scan mux
+# and clock gate SE pin. Both legs of each scan mux are then timed at tclk.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -149,11 +149,14 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
 	! grep -E '^\[ERROR\]|WARNING.*(not found|Unable to)' $(BUILD_DIR)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# Abstract, parasitics, and one timing model a corner, each corner in a
-# session of its own.
+# Abstract, parasitics, each mode's constraints, and one timing model for
+# each mode and corner, each model in a session of its own.
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+TIMING_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/tulear_sfu_$(mode)_$(corner).lib))
 views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.v $(BUILD_DIR)/tulear_sfu.lef $(BUILD_DIR)/tulear_sfu.spef \
-       $(BUILD_DIR)/tulear_sfu_func.sdc $(BUILD_DIR)/tulear_sfu_shift.sdc \
-       $(BUILD_DIR)/tulear_sfu_slow.lib $(BUILD_DIR)/tulear_sfu_fast.lib $(BUILD_DIR)/tulear_sfu.pins.csv
+       $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/tulear_sfu_$(mode).sdc) \
+       $(TIMING_MODELS) $(BUILD_DIR)/tulear_sfu.pins.csv
 
 $(BUILD_DIR)/tulear_sfu.pins.csv: $(BUILD_DIR)/6_final.odb scripts/pin_order.tcl
 	PIN_ODB=$(BUILD_DIR)/6_final.odb PIN_CSV=$@ $(OPENROAD) scripts/pin_order.tcl > $(BUILD_DIR)/logs/6_pin_order.log 2>&1 \
@@ -169,9 +172,12 @@ $(BUILD_DIR)/tulear_sfu_%.sdc: $(BUILD_DIR)/6_final.odb flow/write_sdc.tcl const
 	VIEW_MODE=$* $(OPENROAD) flow/write_sdc.tcl > $(BUILD_DIR)/logs/6_sdc_$*.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/6_sdc_$*.log; exit 1; }
 
-$(BUILD_DIR)/tulear_sfu_%.lib: $(BUILD_DIR)/tulear_sfu.spef flow/timing_model.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(BUILD_DIR)/logs/6_timing_model_$*.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/6_timing_model_$*.log; exit 1; }
+define timing_model
+$(BUILD_DIR)/tulear_sfu_$(1)_$(2).lib: $(BUILD_DIR)/tulear_sfu.spef flow/timing_model.tcl constraints/tulear_sfu_$(1).sdc
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(OPENROAD) flow/timing_model.tcl > $(BUILD_DIR)/logs/6_timing_model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/6_timing_model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
 # OWN CHECKS
 # Targets that signoff does not measure. Each prints what it checked and
@@ -207,16 +213,20 @@ ir_drop: $(BUILD_DIR)/6_final.odb
 # the command on A0, then the B0 ECO on A0's final database, B0's route,
 # views and own checks and the command on B0. Each part runs even when
 # another fails, any failure fails the target, and the last line says
-# whether each stepping signed off.
+# whether each stepping signed off. signoff exits 0 for SIGNOFF OPEN too, so
+# a stepping counts as signed off only when its run ends in SIGNOFF PASS.
 .PHONY: signoff
-signoff:
+signoff: | $(BUILD_DIR)/logs
 	a0=1; b0=1; \
+	passed() { tail -n 1 $$1 | grep -q '^SIGNOFF PASS '; }; \
 	$(MAKE) views || a0=0; \
 	$(MAKE) -k backend_checks || a0=0; \
-	signoff run signoff/tulear_sfu.toml -j $(NUM_CORES) || a0=0; \
+	signoff run signoff/tulear_sfu.toml -j $(NUM_CORES) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log; \
+	passed $(BUILD_DIR)/logs/signoff.log || a0=0; \
 	$(MAKE) $(B0_DIR)/design.json b0_views || b0=0; \
 	$(B0_START_LINK) && $(B0_TAIL_MAKE) -k backend_checks || b0=0; \
-	signoff run signoff/tulear_sfu_b0.toml -j $(NUM_CORES) -D b0_dir=$(B0_DIR) || b0=0; \
+	signoff run signoff/tulear_sfu_b0.toml -j $(NUM_CORES) -D b0_dir=$(B0_DIR) 2>&1 | tee $(BUILD_DIR)/logs/signoff_b0.log; \
+	passed $(BUILD_DIR)/logs/signoff_b0.log || b0=0; \
 	word() { if [ $$1 = 1 ]; then echo "signed off"; else echo "not signed off"; fi; }; \
 	echo "make signoff: A0 $$(word $$a0), B0 $$(word $$b0)"; \
 	[ $$a0 = 1 ] && [ $$b0 = 1 ]

@@ -24,11 +24,6 @@ step() {
   fi
 }
 
-verdict() {
-  local log=$1
-  grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
-}
-
 # FLOW THROUGH SCAN STITCHING
 # Mostly one thread (synthesis), so it runs beside the function checks. The
 # early sign-off reads the globally placed database and runs beside detailed
