@@ -34,24 +34,31 @@ Every view is built by ``make`` from the repository, in ``build/tulear_sfu/``.
    * - Abstract
      - ``tulear_sfu.lef``
      - ``make views``
-   * - Timing models
-     - ``tulear_sfu_slow.lib``, ``tulear_sfu_fast.lib``
+   * - Timing models, functional mode (``clk``)
+     - ``tulear_sfu_func_slow.lib``, ``tulear_sfu_func_fast.lib``
+     - ``make views``
+   * - Timing models, scan shift (``tclk``)
+     - ``tulear_sfu_shift_slow.lib``, ``tulear_sfu_shift_fast.lib``
      - ``make views``
    * - Parasitics
      - ``tulear_sfu.spef``
      - ``make views``
-   * - Constraints
-     - ``constraints/tulear_sfu_func.sdc``, ``constraints/tulear_sfu_shift.sdc``
-     - in the repository
+   * - Constraints, one file a mode
+     - ``tulear_sfu_func.sdc``, ``tulear_sfu_shift.sdc`` (resolved on the
+       built tree, with the port delays as numbers)
+     - ``make views``
    * - Pin order
      - ``tulear_sfu.pins.csv`` (every signal pin with edge, layer and centre)
      - ``make views``
 
-Each timing model is written in a session that holds only its own corner,
-because with both corners loaded the fast model takes the slow clock-to-output
-and hides hold misses at the level above. The models are written from a copy
-of the functional constraints without their ``set_driving_cell``, so the level
-above adds its own drivers once. Up to build r9's first views the models were
+Each timing model is written in a session that holds only its own mode and
+corner, because with both corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the level above. The models are
+written from a copy of their mode's constraints without its
+``set_driving_cell``, so the level above adds its own drivers once. The shift
+models carry the ``scan_in`` and ``scan_en`` checks and the ``scan_out``
+arcs against ``tclk``, from which the level above times the hops between
+the chained instances. Up to build r9's first views the models were
 written with ``set_input_transition 0`` over the driving cell, which OpenSTA
 does not undo: the clock port's BUFx4 stood in every arc. Against those
 first models, build r9's slow model written again without the driver has
@@ -286,7 +293,10 @@ share a clock leaf net wherever they can (about 90 leaf crossings a chain).
 Every scan flop inverts (SDFH has only QN), so a chain of odd length returns
 the shifted data inverted. Lengths and inversions are written with the
 tree's database in ``scan_chains.tsv``, which the shift simulation reads. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
-every clock gate is open and ``tclk`` clocks every register.
+every clock gate is open and ``tclk`` clocks every register. ``scan_en`` is
+timed in the shift constraints like every other pin, so a change at the pin
+up to 3 ns after a ``tclk`` edge reaches every scan flop and clock gate before
+the next edge.
 
 In B0 the flops that the change adds join A0's chains, so B0's chain lengths
 and inversions are written with its own database.
