@@ -203,9 +203,11 @@ free: after reset, or after ``sbr_free_valid`` with ``sbr_free_warp`` = w for
 the warp's previous operation. An operation for a busy collector is a protocol
 error; the block then holds it at the queue's head until the collector is free,
 which stalls every packet behind it. The scheduler must also keep the scoreboard
-rules: no operation reads a register with a result pending, and no FMA result
-is written to a source register of an SFU operation until that operation's
-``sbr_free`` pulse has been seen.
+rules: no operation reads a register with a result pending, no FMA result is
+written to a source register of an SFU operation until that operation's
+``sbr_free`` pulse has been seen, and no FMA result is written to the
+destination of an SFU operation until that operation's ``sbr_valid`` pulse has
+been seen.
 
 Collectors and bank requests
 ----------------------------
@@ -311,6 +313,8 @@ Ordering summary
      - Round-robin from the warp after the last pick
    * - An FMA result and an SFU half in one cycle
      - The FMA result takes the write port; the SFU half waits
+   * - An FMA result to the destination of a pending SFU operation
+     - Not allowed (scoreboard rules, Dispatch)
    * - Two results of one warp
      - Written in pick order, which for one warp is dispatch order
    * - ``sbr_valid`` of two operations

@@ -28,7 +28,7 @@ The model checks:
 - data: a return comes only for an outstanding request, each source half is
   written into the collector store exactly once before it is read, and the
   value read is the one from before any later register write (the FMA pipe
-  writes a register only once the scheduler rules allow it);
+  keeps the scoreboard rules of the interface note's Dispatch section);
 - credits: a request is presented only while the count is below the CREDIT
   limit, including a limit lowered below the count, and the count always
   equals the requests that the register file holds;
@@ -43,7 +43,8 @@ It leaves out the following, to stay within the time limit:
 - bank arbitration and picking are free choices, which covers round-robin but
   does not check its fairness;
 - only warp 0 sends scaled operations and operations with dead halves, and
-  every destination is register 1;
+  every destination is register 1, which is not used again while its result
+  is pending;
 - the slots, write cycles and output queue are abstracted to a half-row that
   completes at any time after its operands are read, at most one a cycle (the
   pipeline model covers them).
@@ -171,8 +172,6 @@ The specification leaves these open, and the models take them as follows:
   is picked and it was held only by a slot or write conflict.
 - ``sbr_free`` is loaded at the end of the last operand read, and the
   collector is free at the same edge.
-- The scheduler dispatches no operation whose destination has a result
-  pending, and the FMA pipe writes no register with an SFU result pending.
 
 Observation for the interface
 -----------------------------
