@@ -224,9 +224,10 @@ order, tagged with its warp, slot and half, at the earliest at the edge after
 the request, and at most one return a cycle. The block counts outstanding
 requests: a request counts from the edge at which it is presented and until the
 edge at which its return is sampled. The block never lets the count exceed the
-CREDIT limit. A new limit applies to every request presented from the fourth
-edge after its packet transfers, or from the fifth when another packet is ahead
-of it in the dispatch queue. When the limit is lowered below the
+CREDIT limit. A new limit applies to every request presented from the third
+edge after the end of the cycle in which its packet leaves the dispatch queue,
+which is the fourth edge after its transfer unless an operation is held ahead
+of it. When the limit is lowered below the
 count, no request is presented until the count is below the new limit. A CREDIT
 value is taken from bits 3:0 alone. A return that does not match
 an outstanding request is a protocol error.
