@@ -28,8 +28,9 @@ Data flow
 Dispatch and configuration
 --------------------------
 
-The dispatch queue holds two packets. ``disp_ready`` is a flop that is 1 when
-the queue will have room for a packet at the next edge. At the queue head a
+The dispatch queue holds two packets. ``disp_ready`` is a flop that is 1 while
+the queue holds at most one packet, so a full queue takes no packet at the edge
+at which its head leaves. At the queue head a
 configuration packet updates its register and leaves; an operation loads its
 warp's collector and leaves, or waits while that collector is busy. The MODE
 flush bit is copied into the collector with the operation. The CREDIT limit is
