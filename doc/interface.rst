@@ -245,6 +245,10 @@ read out of its collector as eight beats of four threads, beat b holding threads
 4b to 4b+3 of the warp, one beat a cycle for a single-source operation and one
 every two cycles for a scaled operation.
 
+Issue timing is counted from the pick cycle p. Cycle p ends at edge p, and a
+step at p+k is sampled at the pins at edge p+k. A collector whose last return
+is sampled at edge t can be picked in cycle t+2 (t+3 in B0).
+
 ``sbr_free_valid`` pulses for one cycle with the warp once every source of the
 operation has been read. It follows the pick of the operation by a fixed number
 of cycles for each ``disp_nsrc`` (specification, Timing), so the pulses come in
