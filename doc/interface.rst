@@ -292,7 +292,8 @@ FMA pipe, and must be held low for at least 2 edges.
   ``fma_valid`` are ignored, and after it ``disp_ready``, ``sbr_valid``,
   ``sbr_free_valid``, ``wp_valid`` and every bit of ``rfreq_valid`` are 0.
 - Every operation, request, result and configuration value inside the block is
-  discarded, and the configuration registers return to their reset values.
+  discarded, the configuration registers return to their reset values, and
+  the picker and each bank arbiter start from warp 0.
 - Let edge 0 be the first edge at which ``rst_n`` is 1 again. An FMA result
   sampled at edge 0 is accepted and is on ``wp_*`` for edge 3. ``disp_ready``
   rises after edge 2, so the first dispatch can transfer at edge 3.
