@@ -279,7 +279,8 @@ is all 0, ``sbr_valid`` can come before its own ``sbr_free``; each stream keeps
 pick order.
 
 When the write port carries nothing, ``wp_valid`` is 0 and the other ``wp_*``
-outputs hold the last transfer.
+outputs hold the last transfer. Before the first transfer after a reset they
+are not defined.
 
 Reset
 -----
