@@ -182,7 +182,7 @@ ignored. There is no read path.
      - MODE
      - [0] ``flush``
      - 1
-     - Denormal flush. Each operation takes the value in force when it enters its collector
+     - Denormal flush. Each operation takes the value in force when it enters its collector. Bits 31:1 are ignored
    * - 0x01
      - CREDIT
      - [3:0] ``limit``
