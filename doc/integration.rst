@@ -327,9 +327,25 @@ figures from a pick at cycle p of an operation with n live beats.
      - As A0
 
 A0 sustains one single-source instruction every 8 cycles whatever the masks.
-B0 picks faster when beats are inactive: its bench measures 4.566 cycles per
-instruction with masks in which each beat is live with probability one half
-(``test=b0_workload``, ``make b0_bench``). Skipping cannot be turned off in
-B0, so variable occupancy is the warp scheduler's to enable by taking that
-stepping. The dispatch rule (a new operation for a warp only after that
-warp's ``sbr_free`` pulse) is the same in both.
+B0 picks faster when beats are inactive. In the sign-off run on B0's final
+database (``runs/b0_r11.rst``) the bench measured 7.519 cycles per
+instruction in ``test=workload`` and 7.804 in ``test=fma75``, and
+``make b0_bench`` gives the same figures. Both runs are made as below and
+differ only in the FMA results:
+
+- 1,140 single-source operations (none scaled), each of the six functions
+  equally likely, each dispatched to a free warp chosen at random as soon as
+  one is free, with CREDIT at its reset value of 8;
+- every thread active with probability one half, so that a beat is skipped
+  with probability 1/16;
+- each bank request due for return from 1 to 24 cycles after it (uniform),
+  and one due request, chosen at random, returned a cycle;
+- FMA results in each cycle with probability one half (``test=workload``) or
+  in three cycles of four (``test=fma75``);
+- the figure is the number of cycles from the 100th to the 1,100th
+  ``sbr_free`` pulse, divided by 1,000.
+
+Skipping cannot be turned off in B0, so variable occupancy is the warp
+scheduler's to enable by taking that stepping. The dispatch rule (a new
+operation for a warp only after that warp's ``sbr_free`` pulse) is the same in
+both.

@@ -56,7 +56,7 @@ sign-off run ended in **SIGNOFF PASS** for `tulear_sfu_b0`
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
 | Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,188 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs (7.52 cycles per instruction with skipping on the bench's masks, 7.80 with FMA in three cycles of four). ECO on build r11's final database: 376 cells added or moved (limit 400), equal to the B0 netlist over 16,384 random cycles, both routes converged with no violation. Whole sign-off run on B0's final database: **SIGNOFF PASS** for `tulear_sfu_b0`, 29 checks pass and five do not apply; setup +23.5 ps at SS, hold +4.7 ps at FF, worst slew 299.7 ps; own checks pass (`runs/b0_r11.rst`) | met (sign-off), not yet from one `make signoff` |
+| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs (rate and traffic in the integration notes, B0 stepping). ECO on build r11's final database: 376 cells added or moved (limit 400), equal to the B0 netlist over 16,384 random cycles, both routes converged with no violation. Whole sign-off run on B0's final database: **SIGNOFF PASS** for `tulear_sfu_b0`, 29 checks pass and five do not apply; setup +23.5 ps at SS, hold +4.7 ps at FF, worst slew 299.7 ps; own checks pass (`runs/b0_r11.rst`) | met (sign-off), not yet from one `make signoff` |
 
 ## Status
 
