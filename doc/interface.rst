@@ -182,7 +182,7 @@ ignored. There is no read path.
      - MODE
      - [0] ``flush``
      - 1
-     - Denormal flush. Each operation takes the value in force when it enters its collector
+     - Denormal flush. Each operation takes the value in force when it enters its collector. Bits 31:1 are ignored
    * - 0x01
      - CREDIT
      - [3:0] ``limit``
@@ -203,9 +203,11 @@ free: after reset, or after ``sbr_free_valid`` with ``sbr_free_warp`` = w for
 the warp's previous operation. An operation for a busy collector is a protocol
 error; the block then holds it at the queue's head until the collector is free,
 which stalls every packet behind it. The scheduler must also keep the scoreboard
-rules: no operation reads a register with a result pending, and no FMA result
-is written to a source register of an SFU operation until that operation's
-``sbr_free`` pulse has been seen.
+rules: no operation reads a register with a result pending, no FMA result is
+written to a source register of an SFU operation until that operation's
+``sbr_free`` pulse has been seen, and no FMA result is written to the
+destination of an SFU operation until that operation's ``sbr_valid`` pulse has
+been seen.
 
 Collectors and bank requests
 ----------------------------
@@ -222,9 +224,10 @@ order, tagged with its warp, slot and half, at the earliest at the edge after
 the request, and at most one return a cycle. The block counts outstanding
 requests: a request counts from the edge at which it is presented and until the
 edge at which its return is sampled. The block never lets the count exceed the
-CREDIT limit. A new limit applies to every request presented from the fourth
-edge after its packet transfers, or from the fifth when another packet is ahead
-of it in the dispatch queue. When the limit is lowered below the
+CREDIT limit. A new limit applies to every request presented from the third
+edge after the end of the cycle in which its packet leaves the dispatch queue,
+which is the fourth edge after its transfer unless an operation is held ahead
+of it. When the limit is lowered below the
 count, no request is presented until the count is below the new limit. A CREDIT
 value is taken from bits 3:0 alone. A return that does not match
 an outstanding request is a protocol error.
@@ -241,6 +244,10 @@ result store's write cycles can take (specification, Picker). An operation is
 read out of its collector as eight beats of four threads, beat b holding threads
 4b to 4b+3 of the warp, one beat a cycle for a single-source operation and one
 every two cycles for a scaled operation.
+
+Issue timing is counted from the pick cycle p. Cycle p ends at edge p, and a
+step at p+k is sampled at the pins at edge p+k. A collector whose last return
+is sampled at edge t can be picked in cycle t+2 (t+3 in B0).
 
 ``sbr_free_valid`` pulses for one cycle with the warp once every source of the
 operation has been read. It follows the pick of the operation by a fixed number
@@ -272,7 +279,8 @@ is all 0, ``sbr_valid`` can come before its own ``sbr_free``; each stream keeps
 pick order.
 
 When the write port carries nothing, ``wp_valid`` is 0 and the other ``wp_*``
-outputs hold the last transfer.
+outputs hold the last transfer. Before the first transfer after a reset they
+are not defined.
 
 Reset
 -----
@@ -285,7 +293,8 @@ FMA pipe, and must be held low for at least 2 edges.
   ``fma_valid`` are ignored, and after it ``disp_ready``, ``sbr_valid``,
   ``sbr_free_valid``, ``wp_valid`` and every bit of ``rfreq_valid`` are 0.
 - Every operation, request, result and configuration value inside the block is
-  discarded, and the configuration registers return to their reset values.
+  discarded, the configuration registers return to their reset values, and
+  the picker and each bank arbiter start from warp 0.
 - Let edge 0 be the first edge at which ``rst_n`` is 1 again. An FMA result
   sampled at edge 0 is accepted and is on ``wp_*`` for edge 3. ``disp_ready``
   rises after edge 2, so the first dispatch can transfer at edge 3.
@@ -311,6 +320,8 @@ Ordering summary
      - Round-robin from the warp after the last pick
    * - An FMA result and an SFU half in one cycle
      - The FMA result takes the write port; the SFU half waits
+   * - An FMA result to the destination of a pending SFU operation
+     - Not allowed (scoreboard rules, Dispatch)
    * - Two results of one warp
      - Written in pick order, which for one warp is dispatch order
    * - ``sbr_valid`` of two operations
