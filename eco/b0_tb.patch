@@ -1,7 +1,7 @@
 diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
 --- a/tb/tulear_sfu_tb.sv
 +++ b/tb/tulear_sfu_tb.sv
-@@ -158,7 +158,8 @@
+@@ -161,7 +161,8 @@
    bit  [15:0] gen_warps = 16'hFFFF;
    bit  [7:0]  gen_funcs = 8'h3F;
    int  gen_nsrc_percent = 0;
@@ -11,7 +11,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
    bit  sequential_rows = 0;
    bit  expect_back_to_back = 0;
  
-@@ -208,6 +209,8 @@
+@@ -211,6 +212,8 @@
    int         free_count = 0;
    int         free_edges [$];
    int         last_free_edge = 0;
@@ -20,7 +20,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
    bit         ready_waiting = 0;
    int         halves_checked = 0;
    int         fma_checked = 0;
-@@ -272,6 +275,7 @@
+@@ -275,6 +278,7 @@
      picked = 0;
      released = 0;
      last_free_edge = -1000;
@@ -28,7 +28,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      ready_waiting = 0;
    endfunction
  
-@@ -319,12 +323,97 @@
+@@ -322,12 +326,97 @@
      return r;
    endfunction
  
@@ -126,7 +126,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      if (choice < 30)
        return $urandom();
      if (choice < 45)
-@@ -637,7 +726,8 @@
+@@ -640,7 +729,8 @@
      end
      event_ = directed_events[directed_event_next++];
      if (event_[547:544] != {3'b000, kind} || event_[543:540] != warp || event_[539:532] != register ||
@@ -136,7 +136,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
        fail($sformatf("event %0d differs from the directed case file (kind %0d warp %0d reg %0d)",
                       directed_event_next - 1, kind, warp, register));
    endfunction
-@@ -667,8 +757,9 @@
+@@ -670,8 +760,9 @@
          end else begin
            bit bad = o.warp != x.op.warp || o.register != x.op.dst || o.half != x.half ||
                      o.mask != x.op.mask[16 * x.half +: 16];
@@ -147,7 +147,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
                if (!bad)
                  $display("  thread %0d: got %08h expected %08h", 16 * x.half + i,
                           o.data[32 * i +: 32], x.op.result[16 * x.half + i]);
-@@ -703,6 +794,9 @@
+@@ -706,6 +797,9 @@
      bit live0;
      bit live1;
      int spacing;
@@ -157,7 +157,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      if (collector[w].size() == 0) begin
        fail($sformatf("sbr_free for warp %0d without an operation in its collector", w));
        return;
-@@ -738,15 +832,23 @@
+@@ -741,15 +835,23 @@
        expected.push_back(x);
      end
  
@@ -189,7 +189,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      ready_waiting = 0;
      for (int v = 0; v < 16; v++)
        if (collector[v].size() != 0)
-@@ -1393,14 +1495,14 @@
+@@ -1475,14 +1577,14 @@
      gen_on = 1;
    endtask
  
@@ -206,7 +206,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      gen_total = 1140;
      gen_on = 1;
      free_count = 0;
-@@ -1408,7 +1510,10 @@
+@@ -1490,7 +1592,10 @@
      wait_until_free_count(1100, 20000);
      if (free_edges.size() >= 1100) begin
        real cpi = real'(free_edges[1099] - free_edges[99]) / 1000.0;
@@ -218,7 +218,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
          $display("FIGURE cycles_per_instruction_fma75 %.3f", cpi);
        else
          $display("FIGURE cycles_per_instruction %.3f", cpi);
-@@ -1478,7 +1583,7 @@
+@@ -1560,7 +1665,7 @@
      gen_on = 1;
    endtask
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      Packet first;
      lat_lo = 1;
      lat_hi = 16;
-@@ -1486,7 +1591,7 @@
+@@ -1568,7 +1673,7 @@
      fma_rate = 50;
      gen_funcs = 8'hFF;
      gen_nsrc_percent = 25;
@@ -235,8 +235,8 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
 +    gen_mask_mode = mask_mode;
      gen_total = 1 << 30;
      gen_on = 1;
-     for (int round = 0; round < 3; round++) begin
-@@ -1507,7 +1612,7 @@
+     // The last round shifts the scan chains before its reset.
+@@ -1592,7 +1697,7 @@
          f.data = random_row();
          fma_targeted.push_back(f);
        end
@@ -245,7 +245,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
        send(first);
        rst_drive = 1;
        reset_noise = 0;
-@@ -1729,6 +1834,323 @@
+@@ -1814,6 +1919,323 @@
      end
    endtask
  
@@ -569,7 +569,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1788,6 +2210,17 @@
+@@ -1873,6 +2295,17 @@
        "rob_full":   test_rob_full();
        "scaled":     test_scaled();
        "busy_head":  test_busy_head();

@@ -52,14 +52,17 @@ module tulear_sfu_tb;
 
   // CLOCKS
   real period_ns = 1.25;
+  bit  clk_running = 1;
 
+  // The core clock stops low while the scan clock runs (scan_shift below).
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_running || clk)
+        clk = ~clk;
+    end
   end
-
-  // The scan clock only has to toggle at its own period, since test_mode stays 0.
-  initial forever #5.0 tclk = ~tclk;
 
   // FMA PASS-THROUGH ASSERTION
   property fma_pass_through;
@@ -1247,6 +1250,85 @@ module tulear_sfu_tb;
     rst_drive = 1;
   endtask
 
+  // SCAN SHIFT
+  // In shift every clock gate is open and every register takes tclk, so the block holds
+  // nothing valid afterwards. Nothing at the ports is checked until the reset that ends it.
+  localparam int  SHIFT_PERIODS = 900;
+  localparam real TCLK_HALF_NS = 5.0;
+
+  task automatic scan_shift();
+    Packet lg2 = op_packet(-1, 3, 1, 32'hFFFF_FFFF);
+    int fma_before = fma_mode;
+    int start;
+
+    // The core clock stops while a scaled LG2 operation is read out of its collector.
+    // Collector fields that reload under open gates then change its latency class in
+    // mid-operation, which is where two beats can meet in one result slot. With the block
+    // idle it is picked two edges after its last return and read out until p+16, so a stop
+    // six edges after that return falls mid-read.
+    gen_on = 0;
+    drain(3000);
+
+    // FMA results stay off from here, because the pass-through assertion looks three
+    // edges back across the stop.
+    fma_mode = 0;
+    send(lg2);
+    wait_sent(100);
+    start = edge_count;
+    while (collector[lg2.warp].size() != 0 && collector[lg2.warp][0].returned != 4'hF && edge_count - start < 200)
+      tick();
+    if (collector[lg2.warp].size() == 0 || collector[lg2.warp][0].returned != 4'hF)
+      fail("scaled LG2 operation ahead of the scan shift did not collect its sources");
+    ticks(6);
+    clk_running = 0;
+    #(period_ns);
+
+    // Enter shift with the functional inputs at 0
+    disp_valid = 1'b0;
+    disp_config = 1'b0;
+    disp_warp = '0;
+    disp_func = '0;
+    disp_nsrc = 1'b0;
+    disp_src0 = '0;
+    disp_src1 = '0;
+    disp_dst = '0;
+    disp_mask = '0;
+    rfret_valid = 1'b0;
+    rfret_warp = '0;
+    rfret_slot = 1'b0;
+    rfret_half = 1'b0;
+    rfret_data = '0;
+    fma_valid = 1'b0;
+    fma_warp = '0;
+    fma_reg = '0;
+    fma_half = 1'b0;
+    fma_mask = '0;
+    fma_data = '0;
+    test_mode = 1'b1;
+    #(TCLK_HALF_NS);
+    scan_en = 1'b1;
+    #(TCLK_HALF_NS);
+    $display("edge %0d: %0d tclk periods of scan shift", edge_count, SHIFT_PERIODS);
+
+    repeat (SHIFT_PERIODS) begin
+      scan_in = 16'($urandom());
+      #(TCLK_HALF_NS) tclk = 1'b1;
+      #(TCLK_HALF_NS) tclk = 1'b0;
+    end
+
+    // Reset is low before the first functional edge, so that no edge sees scan state out of reset.
+    scan_en = 1'b0;
+    scan_in = '0;
+    #(TCLK_HALF_NS);
+    rst_drive = 0;
+    rst_n = 1'b0;
+    #(TCLK_HALF_NS);
+    test_mode = 1'b0;
+    #(TCLK_HALF_NS);
+    clk_running = 1;
+    fma_mode = fma_before;
+  endtask
+
   function automatic void quiet_traffic();
     gen_on = 0;
     fma_mode = 0;
@@ -1489,10 +1571,13 @@ module tulear_sfu_tb;
     gen_mask_mode = 2;
     gen_total = 1 << 30;
     gen_on = 1;
-    for (int round = 0; round < 3; round++) begin
+    // The last round shifts the scan chains before its reset.
+    for (int round = 0; round < 4; round++) begin
       send(config_packet(8'h00, 32'h0));
       send(config_packet(8'h01, 32'h2));
       ticks(250);
+      if (round == 3)
+        scan_shift();
       reset_noise = round != 1;
       gen_on = 0;
       rst_drive = 0;
