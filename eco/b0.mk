@@ -39,7 +39,8 @@ b0_tb:
 	rm -rf $(B0_DIR)/tb
 	mkdir -p $(B0_DIR)
 	cp -r tb $(B0_DIR)/tb
-	patch -d $(B0_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $(B0_TB_PATCH)
+	patch -d $(B0_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch < $(B0_TB_PATCH) | tee $(B0_DIR)/tb_patch.log
+	! grep -Eq 'offset|fuzz|FAILED|ignored' $(B0_DIR)/tb_patch.log
 
 b0_bench: b0_rtl b0_tb
 	rm -rf $(B0_BENCH_DIR)

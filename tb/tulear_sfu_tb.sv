@@ -123,8 +123,8 @@ module tulear_sfu_tb;
         fail($sformatf("no lane vector for func %0d nsrc %0d flush %0d in %s", g / 4, (g / 2) % 2, g % 2, path));
   endtask
 
-  // A CREDIT packet's limit applies to requests presented from this edge after its transfer.
-  // The interface allows one edge more when a packet is ahead of it, which this check does not model.
+  // A CREDIT packet's limit applies to requests presented from this edge after its transfer,
+  // unless an operation is held ahead of it in the dispatch queue, which this check does not model.
   localparam int CREDIT_EDGES = 4;
 
   // DIRECTED CASE FILES
