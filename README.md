@@ -149,11 +149,11 @@ Other targets:
 | `make scan_stitch`, `cts`, `global_route`, `route`, `vt_swap`, `final`, `gds` | the stages after placement and the GDS, each saving a database; `route` runs the detailed router's first two passes, whose markers the drive repair's continued route (`route_repair`) takes to convergence; `vt_swap` mends the last setup and hold misses on the routed wires by threshold swaps, which move no wire, and `ROUTED` names the routed database it starts from |
 | `make route_repair`, `leaf_repair` | the drive round (or the edits that `ECO_EDITS` names) on the extracted wires of the routed database with unchanged cells locked: clock leaf buffers far from their registers moved to them, then the drive repair; then a detailed route continued from the routed wires, one incremental pass for the edited nets and marker passes to convergence; `leaf_repair` is a second round on that route for a clock leaf that the reroute left over 60 ps; `make final` (`ROUTED=5_4_leaf_repair` by default) takes it on to threshold swaps, fill and GDS |
 | `make route_continue` | continues a detailed route that was stopped for time, from the router's database after its last pass |
-| `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty (one corner a session) and the pin order |
+| `make views` | the hand-off views from the final database: GDS, netlist, LEF, SPEF, each mode's SDC, Liberty for each mode at the slow and fast corners (one a session) and the pin order |
 | `make backend_checks` | scan shift and four-state simulations of the final netlist, target checks, IR drop |
 | `make own_check_faults` | each own check on the final views and on a bad input made from them, which it must fail |
 | `make power_sources` | rewrites the sign-off command's IR feed points (`signoff/tulear_sfu.sources.toml`) from the power grid |
-| `make signoff` | A0's views, own checks and whole sign-off run, then the B0 ECO on A0's final database, B0's route, views, own checks and sign-off run, from whatever the build lacks; the last line says whether each stepping signed off; takes hours |
+| `make signoff` | A0's views, own checks and whole sign-off run, then the B0 ECO on A0's final database, B0's route, views, own checks and sign-off run, from whatever the build lacks; the last line says whether each stepping signed off, which only a run ending in SIGNOFF PASS counts as; takes hours |
 | `make check` | the floorplan and scan check on the stitched database |
 | `make picture`, `unit_picture`, `congestion_map` | the layout picture, the placement coloured by unit, and the global-route congestion map, in `runs/` |
 | `make b0_rtl`, `b0_bench` | the B0 RTL and bench as patched copies in `build/b0/`, and the B0 bench's 23 runs |
