@@ -479,6 +479,16 @@ Each run's record is the file named in the last column.
      - 0 router violations, no DRC marker in the judged rules
      - 15,746
      - b0_r11.rst
+   * - Build r12, make from an empty build folder on the new shift constraints (scan_en timed), guarded lane assertions
+     - 09113c2
+     - final database, GDS, whole sign-off run (SIGNOFF FAIL: electrical, 9 pins up to 325.6 ps at FF)
+     - +4.8 (-10.5 before swaps)
+     - 0.0
+     - +1.2 (FF)
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 15,705
+     - closure_r12.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

@@ -10,122 +10,93 @@ the results in two 64x256 SRAMs and writes them back on the register file's
 at 800 MHz on an L-shaped outline whose northeast quarter belongs to the FMA
 multiplier array, and it is placed 528 times on the chip.
 
-![Build r11 final database, cells coloured by unit](runs/layout_units_r11_final.png)
+![Build r12 final database, cells coloured by unit](runs/layout_units_r12_final.png)
 
 ## Targets and results
 
-The A0 figures come from build r11 (`runs/closure_r11.rst`) and one whole
-sign-off run on it (`signoff run signoff/tulear_sfu.toml --record`,
-`runs/signoff.csv`), which ended in **SIGNOFF PASS** for `tulear_sfu`:
-28 checks pass and six do not apply. Build r11 is the frozen RTL of commit
-3e5ceb6 (synthesized with `-nofsm`) built by `make` from an empty `build/`
-in one session, from the files of commit 7707976, with every stage at 14
-threads: from synthesis to the GDS in 5 h 18 min, and views, own checks
-and the sign-off run in the hour after. Every stage up to the route's pass
-1 gave the figures of builds r7 and r10. One step was not the default
-target: the clock leaf round found no leaf to move, and the build went on
-with `make final ROUTED=5_3_route_repair`, which starts the threshold
-swaps from the drive round's route, the database that the leaf round
-would have passed on (its route stage would have routed 13 nets that have
-no wires in any routed database of this block; commit 3401ae7 stops that).
-The earlier signed-off database, build r9 (`runs/closure_r9.rst`), was
-made stage by stage and lost with its machine; its figures stay in its
-record. Hand-off views were rebuilt from build r11 by `make views`. The
-B0 stepping was built on build r11's final database by `make b0_final`
-from an empty B0 folder, on the files of commit d0b7f27, and its
-threshold-swap and final stages ran again with commit 61b238f; its whole
-sign-off run ended in **SIGNOFF PASS** for `tulear_sfu_b0`
-(`runs/b0_r11.rst`).
+The A0 figures come from build r12 (`runs/closure_r12.rst`): the RTL and
+files of commit 09113c2, built by `make NUM_CORES=14 final` from an empty
+`build/` in one session (synthesis to GDS in 4 h 53 min), and one whole
+sign-off run on it (`signoff run signoff/tulear_sfu.toml --record -j 12`).
+That run ended in **SIGNOFF FAIL** for `tulear_sfu` on one check,
+`electrical`: nine pins of one net read 320.4 to 325.6 ps of slew at FF
+against the 320 ps limit. Every other check passed, both modes' timing
+included. Build r12 is therefore not signed off, and the miss stands in
+`signoff/pending`. Build r11, signed off before, was made on the old shift
+constraints and was lost with its machine; its record stays in
+`runs/closure_r11.rst`. B0 has not been built on build r12.
 
-| Target | A0, build r11 | Status |
+| Target | A0, build r12 | Status |
 | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +8.7 ps at SS after 5 threshold swaps and 4 flop swaps on the routed wires (+1.9 ps before them); +240.8 ps at TT, +321.6 ps at FF | met (sign-off `slack`) |
-| Hold at every corner, 10 ps uncertainty | +11.1 ps at SS, +3.4 ps at TT, +0.3 ps at FF | met (sign-off `slack`), with almost no margin at FF |
-| Skew at port registers within 5% of the period (62.5 ps) | 25.6 ps at SS, 24.8 ps at TT, 24.6 ps at FF (1,831 port registers) | met (sign-off `clocks`) |
-| Clock slew (sign-off's 60 ps at TT) | 49.9 ps worst of 13,011 register clock pins | met (sign-off `clocks`) |
-| Scan shift 100 MHz on `tclk` | setup +6.46 ns at SS; hold as in `func`; every chain shifts in simulation of the final netlist | met |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +4.8 ps at SS after 51 threshold swaps and 8 flop swaps on the routed wires (-10.5 ps before them); +235.8 ps at TT, +319.0 ps at FF | met (sign-off `slack`) |
+| Hold at every corner, 10 ps uncertainty | +12.3 ps at SS, +7.8 ps at TT, +1.2 ps at FF | met (sign-off `slack`), with little margin at FF |
+| Scan shift 100 MHz on `tclk`, `scan_en` timed to every SE pin | setup +5.88 ns at SS; hold +1.2 ps at FF, the same path as in `func` | met (sign-off `slack`, shift mode) |
 | Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival | met as constraints (sign-off `sdc`, `constrained`, `exceptions`) |
-| One single-source warp instruction every 8 cycles | 8.000 cycles per instruction; 8.000 with FMA in three cycles of four | met (sign-off `goals`, bench `test=workload`, `test=fma75`) |
-| FMA result to write-port pins in at most 3 cycles | exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output | met |
-| Starting utilization 50% of the area left by macros and halos | 48.1% | met (`make check`, 2 points either side) |
-| SLVT at most 32% of cells | 10.8% (12,438 of 114,980) | met |
-| Static IR drop at most 3% per rail | 1.97% VDD, 1.92% VSS at 104.1 mW | met (sign-off `ir`) |
-| Outline within 47,500 um2 | 47,471 um2 | met |
-| Slew at most 320 ps | no pin over at any corner (worst 299.7 ps at SS) | met (sign-off `electrical`) |
-| About 48,000 cells | 114,980 (15,759 um2) | missed; see below |
-| Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops, 131 clock gates | met |
-| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on the final netlist | met |
-| Routing, DRC, LVS | no router violation, open or short; no DRC marker in the judged rules on the 99 of 494 windows that the deck drew (41,188 markers lie in 16 rules that stock blocks break too, which sign-off does not judge); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | met (sign-off `routing`, `drc`, `lvs`) |
-| B0 stepping (beat skipping) | patch and bench: `make b0_bench` passes 23 runs (rate and traffic in the integration notes, B0 stepping). ECO on build r11's final database: 376 cells added or moved (limit 400), equal to the B0 netlist over 16,384 random cycles, both routes converged with no violation. Whole sign-off run on B0's final database: **SIGNOFF PASS** for `tulear_sfu_b0`, 29 checks pass and five do not apply; setup +23.5 ps at SS, hold +4.7 ps at FF, worst slew 299.7 ps; own checks pass (`runs/b0_r11.rst`) | met (sign-off), not yet from one `make signoff` |
+| One single-source warp instruction every 8 cycles | 8 cycles per instruction; 8 with FMA in three cycles of four | met (sign-off `goals`, bench `test=workload`, `test=fma75`) |
+| Skew at port registers within 5% of the period, clock slew (sign-off's 60 ps at TT) | sign-off `clocks` passes, 10 of 10 items | met |
+| FMA result to write-port pins in at most 3 cycles | exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output | met (`make check_targets`) |
+| Starting utilization 50% of the area left by macros and halos | 48.1% | met (`make check_targets`, 2 points either side) |
+| SLVT at most 32% of cells | 9.4% (10,760 of 114,440) | met |
+| Static IR drop at most 3% per rail | sign-off `ir` passes; own check 1.02% on VSS | met |
+| Slew at most 320 ps | 9 pins of one net over at FF, worst 325.6 ps, in both modes | **missed** (sign-off `electrical`) |
+| About 48,000 cells | 114,440 | missed; see below |
+| Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops; every chain shifts in simulation of the final netlist | met |
+| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on build r12's netlists | met |
+| Routing, DRC, LVS | sign-off `routing`, `drc` and `lvs` pass (40,728 markers in the 16 rules that stock blocks break too, which sign-off does not judge, on 99 of 494 windows) | met |
+| B0 stepping (beat skipping) | `make b0_bench` passes 23 runs (rate and traffic in the integration notes, B0 stepping). The ECO has not been run on build r12 | open |
 
 ## Status
 
 Closed: the specification with its floorplan and clocking (`doc/`), the lane
 reference model with measured accuracy, both Murphi models (`make model`),
-the full RTL (frozen), the self-checking testbench (twelve runs, coverage and
-mutants pass), the constraints of both modes, the flow from RTL to GDS on the
-L-shaped outline with a database after each stage, the project's own
-checks with their bad inputs, and A0's layout: build r11, made by `make`
-from an empty build folder, passes the whole sign-off run and every own
-check (scan shift through all 16 chains, four-state after reset, the
-targets, each also failing on its bad inputs). A0's hand-off views (GDS,
-netlist, LEF, SPEF, each mode's SDC, slow and fast Liberty each from a
-session of its own, pin order) were built from build r11 by `make views`;
-they are not committed. B0's layout: the ECO on build r11's final
-database, routed and repaired, passes the whole sign-off run and every own
-check on its final views, with the scan shift running through the ECO's
-36 new flops.
+the full RTL (frozen; its lanes' slot assertions hold in functional mode
+only), the self-checking testbench (twelve runs, one of which shifts the
+scan chains after traffic and then resets), coverage and mutants, the
+constraints of both modes (`scan_en` timed in shift), the flow from RTL
+to GDS on the L-shaped outline with a database after each stage, the
+project's own checks with their bad inputs, and `make signoff`, which
+counts a stepping as signed off only on SIGNOFF PASS. Build r12's own
+checks pass (scan shift through all 16 chains, four-state after reset, the
+targets, own IR drop). Its hand-off views (GDS, netlist, LEF, SPEF, each
+mode's resolved SDC, and Liberty for both modes at the slow and fast
+corners, each from a session of its own, pin order) were built by
+`make views`; they are not committed.
 
 Open:
 
-- Reproduction: build r11 is A0 rebuilt by `make` from an empty folder
-  and signed off, but not by `make signoff` in one go: that target also
-  builds B0, which did not fit in the session, and one step took
-  `ROUTED=5_3_route_repair` (above). Commit 3401ae7, made after the
-  build, lets the leaf round pass a no-edit round on without a route and
-  stops the route stage's thrown-away third pass. Run afterwards on a copy
-  of build r11's folder, the default `make final` reached build r11's
-  final DEF and netlist exactly; the route stage's change has not been run
-  on the block. A clean `make signoff` of A0 and B0 together is estimated
-  at about nine hours here (A0 about 5 h 20 min to the GDS, B0 4 h 16 min
-  from A0's final database, and the two sign-off runs), more than a
+- A0 slew: net `net2883` (64 loads, driven by `load_slew2883`, a BUFx16f
+  SLVT with no faster flavour, which the drive round already cloned once)
+  reads up to 325.6 ps at FF after the drive round's reroute. The drive
+  round judged the cloned net on estimated wires (0 nets over 300 ps in its
+  last round). The mend is a further split of that net in a repair round,
+  then the route, threshold swaps and sign-off again; it did not fit in the
   session.
-- B0 sign-off rests on one B0 build on one A0 database. Its first
-  sign-off run failed signal slew only (362.5 ps at SS on the 15 loads of
-  a new net that the ECO had put on a freed A0 INVx1); the threshold-swap
-  stage now swaps such a driver to a faster flavour, and the second run
-  passed. Each B0 route stopped once with DRT-1231 on a net that the ECO
-  had not touched, and its next session converged; the ECO does not yet
-  compare access points as the A0 repair rounds do (13 nets with wires
-  changed access). B0's hand-off views were built by `make b0_views`;
-  they are not committed.
-- The B0 picker computes its window check in the pick cycle from
-  registered counts and reservation flops, which the specification's B0
-  section now says; it is the longest B0 path.
-- No release: both steppings pass sign-off, but release 1.0 waits for
-  them to pass from one `make signoff` on a clean checkout.
-- Thin margins: build r11 holds at FF by +0.3 ps (lane 3 `scale_q6` to
-  `scale_q7`, on the gate 6 leaf that the drive round moved) and sets up at
-  SS by +8.7 ps; build r9 had +3.1 and +10.3 ps. B0's repair round added
-  hold buffers on that A0 path, so B0 holds at FF by +4.7 ps. Sign-off's `rtl` check
-  rests 9 of 41,546 compare points on 20,000 random cycles rather than a
-  proof.
+- B0: not built on build r12, so B0 has no sign-off on the current
+  constraints, and its shift-mode models and timing are not made. Its
+  earlier SIGNOFF PASS was on build r11 and the old shift constraints.
+- No release, and `make signoff` was not run in one go: A0 takes about
+  5 h to the GDS here and B0 about 4 h 16 min more, with two sign-off runs
+  of about 25 to 50 minutes, more than a session.
+- The lanes' assertions change the synthesized netlist: 105,933 cells
+  against 106,004 from the RTL before the guard, and a guard on `scan_en`
+  alone gave 105,933 as well. The netlist is equivalent to the RTL
+  (sign-off `equiv`).
+- After shift, the internal reset goes through two flops that also hold
+  scan data, so for two `clk` edges after `test_mode` falls with `rst_n`
+  low the assertions are live on scan state. The bench's episode passes
+  because 900 shift cycles leave the lanes empty.
+- Thin margins: hold at FF +1.2 ps, setup at SS +4.8 ps. Sign-off's `rtl`
+  check rests 9 compare points on random cycles rather than a proof.
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
   ceiling of the locked limits' comment. The size check passes it at 1.5
   times its measure. The four lanes hold about 72,000 cells; a smaller
   design needs narrower lane arithmetic and accuracy bars agreed with it.
-- Three mutants survive under A0's bars, since the bench's grant-order check
-  catches the credit-rotation mutant. The B0 runs kill the picker's
-  write-check mutant, the starvation mutant does not exist in B0, and the
-  slot-bit mutant survives. With the grant-order check, B0's sign-off run
-  passed its mutant group with survivors 16, 92 and 107 of its own draw,
-  and A0's bench, coverage and gate-level simulation groups passed again on
-  build r11's netlists (`runs/bench_mutants.rst`).
-- CI: a clean clone of commit e8d72e5 with an empty HOME passed (7
-  passed, 0 failed) in 20 min 21 s on an otherwise idle machine, 21 s over
-  the 20 minutes aimed at (commit 92508f4, before the bench's grant-order
-  check, took 18 min 23 s; commit 98cb136 took 28 min 23 s beside B0's
-  route).
+- Three mutants survive under A0's bars (picker `live1`, the lanes' slot
+  bit, picker `starving`); the bars pass (29 of 30, 18 of 20).
+- CI: a clean clone of commit b7fabec with an empty HOME passed (7 passed,
+  0 failed) in 27 min 23 s beside build r12's detailed route, over the 20
+  minutes aimed at; the bench's shift episode and grant-order check add run
+  time.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
