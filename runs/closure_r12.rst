@@ -2,8 +2,10 @@ Build r12: A0 on the new shift constraints
 ==========================================
 
 Build r12 is A0 built by ``make NUM_CORES=14 final`` from an empty
-``build/`` on a new machine, from the files of commit 09113c2, every stage at
-14 threads. The machine that held build r11 was replaced, so nothing of it
+``build/`` on a new machine, every stage at 14 threads. It started from the
+files of commit 09113c2; the drive round ran with commit ef38472's, which
+changed only a comment in its script, so every stage's inputs are those of
+ef38472. The machine that held build r11 was replaced, so nothing of it
 was kept. Three changes reach the layout or its sign-off:
 
 - The lanes' three slot assertions hold in functional mode only. They

@@ -14,8 +14,9 @@ multiplier array, and it is placed 528 times on the chip.
 
 ## Targets and results
 
-The A0 figures come from build r12 (`runs/closure_r12.rst`): the RTL and
-files of commit 09113c2, built by `make NUM_CORES=14 final` from an empty
+The A0 figures come from build r12 (`runs/closure_r12.rst`): the files of
+commit ef38472 (whose stage inputs before the drive round equal commit
+09113c2's, from which the build started), built by `make NUM_CORES=14 final` from an empty
 `build/` in one session (synthesis to GDS in 4 h 53 min), and one whole
 sign-off run on it (`signoff run signoff/tulear_sfu.toml --record -j 12`).
 That run ended in **SIGNOFF FAIL** for `tulear_sfu` on one check,
