@@ -94,10 +94,10 @@ Open:
   design needs narrower lane arithmetic and accuracy bars agreed with it.
 - Three mutants survive under A0's bars (picker `live1`, the lanes' slot
   bit, picker `starving`); the bars pass (29 of 30, 18 of 20).
-- CI: a clean clone of commit b7fabec with an empty HOME passed (7 passed,
-  0 failed) in 27 min 23 s beside build r12's detailed route, over the 20
-  minutes aimed at; the bench's shift episode and grant-order check add run
-  time.
+- CI: a clean clone of commit 0949368 (the final code; only this line
+  changed after it) with an empty HOME passed (7 passed, 0 failed) in
+  15 min 20 s on an otherwise idle machine; commit b7fabec took 27 min
+  23 s beside build r12's detailed route.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
