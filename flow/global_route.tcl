@@ -68,9 +68,10 @@ set_false_path -from [get_ports scan_en]
 
 # INPUT HOLD MARGIN
 # Shift mode times every input from tclk's edge, which the flow does not
-# see: the first sign-off found inputs up to 7.3 ps short of hold at FF
-# there, about 13 ps below the same path under clk. Inputs are repaired to 15 ps
-# beyond their functional hold.
+# see. tclk reaches the tree through the slower leg of the clock mux, and its
+# larger insertion delay leaves an input path's hold at FF about 9 to 13 ps
+# below the same path under clk. Inputs are repaired to 15 ps beyond their
+# functional hold.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -min -15 [all_inputs -no_clocks]
 estimate_parasitics -global_routing
