@@ -17,6 +17,16 @@
 # clone takes the half of the loads on the far side of the loads' median.
 # Paths whose hold the new sizes take away are repaired with hold buffers
 # after the edits.
+#
+# The nets that an edit leaves: an edit drops the parasitics of the nets on
+# the edited cell's pins (as in flow/vt_swap.tcl), and a net whose pins came,
+# went or moved has no routed wire at all until it is routed again. Each
+# round after the first therefore reads the SPEF again, which gives back
+# their wires to the nets whose pins stand where they stood (a resized
+# driver's nets among them), and judges those on it. A net whose pins
+# changed place is judged on the placement estimate of its wire, scaled by
+# the largest ratio of routed to estimated slew that this database shows on
+# pins near the limit.
 
 set slew_margin 20
 set clock_slew_limit 60
@@ -77,19 +87,87 @@ proc driver_of {net} {
 }
 
 # PINS OVER THE LIMIT
-# The Liberty limit less the margin, at either corner.
-proc slew_violators {limit} {
+# Each pin over `limit` at either corner, with its slew in ps.
+proc slew_report {limit} {
   set_max_transition $limit [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators -no_line_splits
   set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed slew report line: $line"
     }
   }
-  return [lsort -unique $pins]
+  return $pins
+}
+
+# The net of a pin or port, "" when it has none.
+proc net_name_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "" ? "" : [get_full_name $net]}]
+}
+
+# WIRES OF THE EDITED NETS
+proc read_wires {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/$::eco_base.spef
+  }
+}
+
+# A net's pins as cell, pin and place, its cells' masters left out: the
+# routed wire still serves a net whose pins stand where they stood.
+proc pin_places {entries} {
+  return [lsort [lmap entry $entries {lreplace $entry 2 2}]]
+}
+set places_before {}
+dict for {name entries} $pins_before {
+  dict set places_before $name [pin_places $entries]
+}
+proc moved_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::places_before $name]
+        || [dict get $::places_before $name] ne [pin_places [net_pins $net]]} {
+      dict set nets $name 1
+    }
+  }
+  return $nets
+}
+
+# The ratio of routed to estimated slew: the largest over the pins that read
+# over 200 ps on the routed wires, on nets that no edit has moved.
+proc estimate_ratio {moved} {
+  set routed [slew_report 200]
+  estimate_parasitics -placement
+  set ratios {}
+  dict for {name slew} $routed {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [dict exists $moved [net_name_of $name]]} continue
+    set estimated [get_property $pin slew_max]
+    if {![string is double -strict $estimated] || $estimated <= 0} {
+      error "no estimated slew at $name: '$estimated'"
+    }
+    lappend ratios [expr {$slew / $estimated}]
+  }
+  read_wires
+  if {[llength $ratios] < 10} {
+    error "only [llength $ratios] pins over 200 ps on the routed wires to compare estimates with"
+  }
+  set ratios [lsort -real $ratios]
+  set count [llength $ratios]
+  puts [format "Routed to estimated slew on %d pins over 200 ps: median %.3f, 95th percentile %.3f, largest %.3f" \
+    $count [lindex $ratios [expr {$count / 2}]] [lindex $ratios [expr {$count * 95 / 100}]] [lindex $ratios end]]
+  return [expr {max(1.0, [lindex $ratios end])}]
 }
 
 # EDITS
@@ -174,9 +252,57 @@ proc repair_driver {driver_pin net_name} {
   incr cloned
 }
 
+set routed_limit [expr {320 - $slew_margin}]
+set estimate_scale [estimate_ratio [moved_nets]]
+set estimated_limit [expr {$routed_limit / $estimate_scale}]
+puts [format "Nets whose pins moved are judged on estimated wires against %.1f ps" $estimated_limit]
+
+# The slew of each pin over the limits: on the routed wires for the nets
+# that stand, on estimated wires for those that moved.
+proc judged_pins {round} {
+  set moved [moved_nets]
+  if {$round > 1} {
+    read_wires
+  }
+  set pins {}
+  dict for {name slew} [slew_report $::routed_limit] {
+    if {![dict exists $moved [net_name_of $name]]} {
+      dict set pins $name $slew
+    }
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $moved [get_full_name [get_nets -of_objects $pin]]]
+        && [get_property $pin slew_max] > $::clock_slew_limit} {
+      lappend clock_pins $pin
+    }
+  }
+  set estimated 0
+  if {[dict size $moved]} {
+    estimate_parasitics -placement
+    dict for {name slew} [slew_report $::estimated_limit] {
+      if {[dict exists $moved [net_name_of $name]]} {
+        dict set pins $name $slew
+        incr estimated
+      }
+    }
+    foreach pin [all_registers -clock_pins] {
+      if {[dict exists $moved [get_full_name [get_nets -of_objects $pin]]]
+          && [get_property $pin slew_max] > $::clock_slew_limit / $::estimate_scale} {
+        lappend clock_pins $pin
+      }
+    }
+    read_wires
+  }
+  puts "Round $round: [dict size $moved] nets whose pins moved; [dict size $pins] pins over the slew limits,\
+    $estimated of them on estimated wires"
+  return [list $pins $clock_pins]
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
-  foreach name [slew_violators [expr {320 - $slew_margin}]] {
+  lassign [judged_pins $round] signal_pins clock_pins
+  foreach name [dict keys $signal_pins] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       if {[get_ports -quiet $name] eq ""} {
@@ -193,31 +319,39 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
   }
-  set_max_transition 320 [current_design]
   set signal_count [dict size $drivers]
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $clock_slew_limit} {
-      set net [get_nets -of_objects $pin]
-      set driver [driver_of $net]
-      # A leaf buffer that the leaf moves of this round took to its
-      # registers (flow/route_repair_leaves.tcl) keeps its size: its net's
-      # extracted wire is the old one, which the reroute replaces.
-      set inst [sta::sta_to_db_inst [$driver instance]]
-      if {[dict exists $cells_before [$inst getName]]
-          && [lrange [dict get $cells_before [$inst getName]] 1 2] ne [$inst getLocation]} {
-        continue
-      }
-      dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
+  foreach pin $clock_pins {
+    set net [get_nets -of_objects $pin]
+    set driver [driver_of $net]
+    # A leaf buffer that the leaf moves of this round took to its registers
+    # (flow/route_repair_leaves.tcl) keeps its size: the move is its repair,
+    # and the leaf round judges it again on its new route.
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[dict exists $cells_before [$inst getName]]
+        && [lrange [dict get $cells_before [$inst getName]] 1 2] ne [$inst getLocation]} {
+      continue
     }
+    dict set drivers [get_full_name $driver] [list $driver [get_full_name $net]]
   }
-  puts "Round $round: signal nets over [expr {320 - $slew_margin}] ps: $signal_count;\
-    clock nets with a register's clock pin over $clock_slew_limit ps: [expr {[dict size $drivers] - $signal_count}]"
+  puts "Round $round: signal nets over the limit: $signal_count;\
+    clock nets with a register's clock pin over the limit: [expr {[dict size $drivers] - $signal_count}]"
   if {![dict size $drivers]} break
   dict for {name entry} $drivers {
     repair_driver {*}$entry
   }
 }
 puts "Drive repair: $resized drivers sized up, $cloned cloned"
+# The last round's edits are judged once more; what is left goes to the
+# threshold swaps and to sign-off.
+if {[dict size $drivers]} {
+  lassign [judged_pins last] signal_pins clock_pins
+  dict for {name slew} $signal_pins {
+    puts "left: $name at $slew ps after three rounds"
+  }
+  foreach pin $clock_pins {
+    puts "left: clock pin [get_full_name $pin] over $clock_slew_limit ps after three rounds"
+  }
+}
 # A round that finds nothing over the limits is not expected on the first
 # route's wires: no edit at all there fails, since it more likely means that
 # the violator lists were not read. Leaf moves count as edits.
@@ -229,6 +363,12 @@ if {$resized + $cloned + $leaf_moves == 0} {
 # HOLD
 # A faster clock leaf launches its registers earlier; the hold misses that
 # leaves are repaired with the platform's hold buffers, as at global route.
+# The repair times the routed wires, and estimates the wires of the nets it
+# edits: the estimates are made afresh for every net and the SPEF is read
+# over them. With nets edited since the last estimate, the repair stops on
+# EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+read_wires
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 1
 set_dont_use $dont_use_cells
