@@ -363,10 +363,10 @@ if {$resized + $cloned + $leaf_moves == 0} {
 # HOLD
 # A faster clock leaf launches its registers earlier; the hold misses that
 # leaves are repaired with the platform's hold buffers, as at global route.
-# The repair times the routed wires, and estimates the wires of the nets it
-# edits: the estimates are made afresh for every net and the SPEF is read
-# over them. With nets edited since the last estimate, the repair stops on
-# EST-0104 (inconsistent parasitics state).
+# With nets edited since the round's last estimate, the repair stops on
+# EST-0104 (inconsistent parasitics state). The estimates are therefore made
+# afresh and the SPEF read over them: every net that the SPEF holds is timed
+# on its routed wire, and the new nets on their estimates.
 estimate_parasitics -placement
 read_wires
 unset_dont_use [get_lib_cells */HB*xp67*]
