@@ -191,13 +191,27 @@ module tulear_sfu_lanes
   end
 
   // The issuer never lets two leaving beats share a slot. In test mode the
-  // registers load scan data, so the check holds only in functional mode.
+  // registers load scan data, and they keep it after test_mode falls until
+  // the internal reset is asserted, two clk edges after rst_n. The check
+  // holds from the first reset onwards and not on state that test mode
+  // left: scan_left is set on a clock edge in test mode and cleared on one
+  // in reset. It is for simulation only and is no part of the netlist.
+`ifndef SYNTHESIS
+  logic scan_left = 1'b1;
   always_ff @(posedge clk) begin
-    if (!rst && !test_mode) begin
+    if (rst)
+      scan_left <= 1'b0;
+    else if (test_mode)
+      scan_left <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !test_mode && !scan_left) begin
       assert (!(take_base && take_scaled && tag_q[BASE_LAST].slot == tag_q[SCALED].slot));
       assert (!(take_base && take_late && tag_q[BASE_LAST].slot == tag_q[LATE_LAST].slot));
       assert (!(take_scaled && take_late && tag_q[SCALED].slot == tag_q[LATE_LAST].slot));
     end
   end
+`endif
 
 endmodule
