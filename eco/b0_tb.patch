@@ -189,7 +189,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      ready_waiting = 0;
      for (int v = 0; v < 16; v++)
        if (collector[v].size() != 0)
-@@ -1475,14 +1577,14 @@
+@@ -1525,14 +1627,14 @@
      gen_on = 1;
    endtask
  
@@ -206,7 +206,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      gen_total = 1140;
      gen_on = 1;
      free_count = 0;
-@@ -1490,7 +1592,10 @@
+@@ -1540,7 +1642,10 @@
      wait_until_free_count(1100, 20000);
      if (free_edges.size() >= 1100) begin
        real cpi = real'(free_edges[1099] - free_edges[99]) / 1000.0;
@@ -218,7 +218,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
          $display("FIGURE cycles_per_instruction_fma75 %.3f", cpi);
        else
          $display("FIGURE cycles_per_instruction %.3f", cpi);
-@@ -1560,7 +1665,7 @@
+@@ -1610,7 +1715,7 @@
      gen_on = 1;
    endtask
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      Packet first;
      lat_lo = 1;
      lat_hi = 16;
-@@ -1568,7 +1673,7 @@
+@@ -1618,7 +1723,7 @@
      fma_rate = 50;
      gen_funcs = 8'hFF;
      gen_nsrc_percent = 25;
@@ -236,7 +236,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
      gen_total = 1 << 30;
      gen_on = 1;
      // The last round shifts the scan chains before its reset.
-@@ -1592,7 +1697,7 @@
+@@ -1642,7 +1747,7 @@
          f.data = random_row();
          fma_targeted.push_back(f);
        end
@@ -245,7 +245,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
        send(first);
        rst_drive = 1;
        reset_noise = 0;
-@@ -1814,6 +1919,323 @@
+@@ -1865,6 +1970,323 @@
      end
    endtask
  
@@ -569,7 +569,7 @@ diff -ruN a/tb/tulear_sfu_tb.sv b/tb/tulear_sfu_tb.sv
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1873,6 +2295,17 @@
+@@ -1924,6 +2346,17 @@
        "rob_full":   test_rob_full();
        "scaled":     test_scaled();
        "busy_head":  test_busy_head();

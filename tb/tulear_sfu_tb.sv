@@ -1070,6 +1070,7 @@ module tulear_sfu_tb;
       if (prev_low)
         check_idle_outputs("after an edge in reset");
       reset_models();
+      bank_skips = '{default: 0};
       prev_low = 1;
       return;
     end
@@ -1282,8 +1283,21 @@ module tulear_sfu_tb;
     ticks(6);
     clk_running = 0;
     #(period_ns);
+    shift_chains(SHIFT_PERIODS);
 
-    // Enter shift with the functional inputs at 0
+    // Reset is low before the first functional edge, so that no edge sees scan state out of reset.
+    rst_drive = 0;
+    rst_n = 1'b0;
+    #(TCLK_HALF_NS);
+    test_mode = 1'b0;
+    #(TCLK_HALF_NS);
+    clk_running = 1;
+    fma_mode = fma_before;
+  endtask
+
+  // Functional inputs go to 0, then test_mode and scan_en rise, tclk runs for the given
+  // periods with random scan_in, and scan_en falls. The core clock must already be stopped low.
+  task automatic shift_chains(int periods);
     disp_valid = 1'b0;
     disp_config = 1'b0;
     disp_warp = '0;
@@ -1308,25 +1322,61 @@ module tulear_sfu_tb;
     #(TCLK_HALF_NS);
     scan_en = 1'b1;
     #(TCLK_HALF_NS);
-    $display("edge %0d: %0d tclk periods of scan shift", edge_count, SHIFT_PERIODS);
+    $display("edge %0d: %0d tclk periods of scan shift", edge_count, periods);
 
-    repeat (SHIFT_PERIODS) begin
+    repeat (periods) begin
       scan_in = 16'($urandom());
       #(TCLK_HALF_NS) tclk = 1'b1;
       #(TCLK_HALF_NS) tclk = 1'b0;
     end
 
-    // Reset is low before the first functional edge, so that no edge sees scan state out of reset.
     scan_en = 1'b0;
     scan_in = '0;
     #(TCLK_HALF_NS);
-    rst_drive = 0;
-    rst_n = 1'b0;
-    #(TCLK_HALF_NS);
-    test_mode = 1'b0;
-    #(TCLK_HALF_NS);
-    clk_running = 1;
-    fma_mode = fma_before;
+  endtask
+
+  // SHORT SCAN SHIFTS
+  // A shift of a few tclk periods leaves operations in the lanes, which the long one above
+  // does not. The reset after it holds rst_n low for 2 or 3 edges, and the internal rst is
+  // still 0 at the first two while the lanes hold what the shift left. From the clock stop to
+  // the end of the reset the ports are checked only for idle outputs after each edge in reset,
+  // as in scan_shift. The scoreboard restarts with the reset and checks the traffic after it.
+  localparam int SHORT_SHIFTS = 120;
+
+  task automatic short_scan_shifts();
+    lat_lo = 1;
+    lat_hi = 6;
+    fma_rate = 33;
+    gen_nsrc_percent = 50;
+    gen_on = 1;
+    for (int episode = 0; episode < SHORT_SHIFTS; episode++) begin
+      int periods = $urandom_range(24, 1);
+      int width = $urandom_range(3, 2);
+      fma_mode = 1;
+      ticks($urandom_range(400, 60));
+
+      // The pass-through assertion looks three edges back across the stop.
+      fma_mode = 0;
+      ticks(4);
+      clk_running = 0;
+      #(period_ns);
+      shift_chains(periods);
+      test_mode = 1'b0;
+      #(TCLK_HALF_NS);
+
+      // rst_n is low from the first edge after the stop, which the edge step takes as the
+      // edge before the reset, so the outputs after that edge are checked here.
+      reset_noise = 1'($urandom());
+      rst_drive = 0;
+      rst_n = 1'b0;
+      clk_running = 1;
+      tick();
+      check_idle_outputs("after the first edge in reset after a scan shift");
+      ticks(width - 2);
+      rst_drive = 1;
+      reset_noise = 0;
+    end
+    fma_mode = 1;
   endtask
 
   function automatic void quiet_traffic();
@@ -1610,6 +1660,7 @@ module tulear_sfu_tb;
       lat_lo = 1;
       lat_hi = 16;
     end
+    short_scan_shifts();
     gen_total = gen_count + 60;
   endtask
 
