@@ -489,6 +489,16 @@ Each run's record is the file named in the last column.
      - 0 router violations; no judged DRC marker
      - 15,705
      - closure_r12.rst
+   * - Build r13, make from an empty build folder: slot assertions off on state left by test mode, drive round judging moved nets on estimated wires
+     - 9ad5914
+     - final database, GDS, whole sign-off run: SIGNOFF PASS
+     - +20.5 (-14.0 before swaps)
+     - 0.0
+     - +0.9 (FF)
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 15,766
+     - closure_r13.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

@@ -1,18 +1,18 @@
 name,figure,value
 tulear_sfu,bench_cycles_per_instruction,8
 tulear_sfu,bench_cycles_per_instruction_fma75,8
-tulear_sfu,cell_area_um2,15705.1
+tulear_sfu,cell_area_um2,15765.9
 tulear_sfu,core_area_um2,46520.6
 tulear_sfu,die_area_um2,47470.6
 tulear_sfu,excepted_endpoints,0
 tulear_sfu,exceptions,3
-tulear_sfu,hold_slack_ns,0.001179
+tulear_sfu,hold_slack_ns,0.000919
 tulear_sfu,period_ns,1.25
-tulear_sfu,power_mw,103.916
-tulear_sfu,setup_slack_ns,0.004751
-tulear_sfu,synth_cells,105923
+tulear_sfu,power_mw,104.141
+tulear_sfu,setup_slack_ns,0.020503
+tulear_sfu,synth_cells,106351
 tulear_sfu,timed_endpoints,69008
-tulear_sfu,wire_length_um,708337
+tulear_sfu,wire_length_um,710738
 tulear_sfu_b0,bench_cycles_per_instruction,7.519
 tulear_sfu_b0,bench_cycles_per_instruction_fma75,7.804
 tulear_sfu_b0,cell_area_um2,15745.5

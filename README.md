@@ -10,94 +10,95 @@ the results in two 64x256 SRAMs and writes them back on the register file's
 at 800 MHz on an L-shaped outline whose northeast quarter belongs to the FMA
 multiplier array, and it is placed 528 times on the chip.
 
-![Build r12 final database, cells coloured by unit](runs/layout_units_r12_final.png)
+![Build r13 final database, cells coloured by unit](runs/layout_units_r13_final.png)
 
 ## Targets and results
 
-The A0 figures come from build r12 (`runs/closure_r12.rst`): the files of
-commit ef38472 (whose stage inputs before the drive round equal commit
-09113c2's, from which the build started), built by `make NUM_CORES=14 final` from an empty
-`build/` in one session (synthesis to GDS in 4 h 53 min), and one whole
-sign-off run on it (`signoff run signoff/tulear_sfu.toml --record -j 12`).
-That run ended in **SIGNOFF FAIL** for `tulear_sfu` on one check,
-`electrical`: nine pins of one net read 320.4 to 325.6 ps of slew at FF
-against the 320 ps limit. Every other check passed, both modes' timing
-included. Build r12 is therefore not signed off, and the miss stands in
-`signoff/pending`. Build r11, signed off before, was made on the old shift
-constraints and was lost with its machine; its record stays in
-`runs/closure_r11.rst`. B0 has not been built on build r12.
+The A0 figures come from build r13 (`runs/closure_r13.rst`): every stage
+ran with the content of commit 1159aaa's files, built by
+`make NUM_CORES=14 route` and `make NUM_CORES=14 final` from an empty
+`build/` in one session (synthesis to GDS in 2 h 36 min), and one whole
+sign-off run on it (`signoff run signoff/tulear_sfu.toml --record -j 12`),
+which ended in **SIGNOFF PASS** for `tulear_sfu` (28 checks passed, none
+failed, `signoff/pending` empty). A0 is signed off on build r13. B0 has not
+been built on build r13, so B0 is not signed off; see Open.
 
-| Target | A0, build r12 | Status |
+| Target | A0, build r13 | Status |
 | --- | --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +4.8 ps at SS after 51 threshold swaps and 8 flop swaps on the routed wires (-10.5 ps before them); +235.8 ps at TT, +319.0 ps at FF | met (sign-off `slack`) |
-| Hold at every corner, 10 ps uncertainty | +12.3 ps at SS, +7.8 ps at TT, +1.2 ps at FF | met (sign-off `slack`), with little margin at FF |
-| Scan shift 100 MHz on `tclk`, `scan_en` timed to every SE pin | setup +5.88 ns at SS; hold +1.2 ps at FF, the same path as in `func` | met (sign-off `slack`, shift mode) |
+| Core clock 800 MHz at SS, 0.63 V, 100 C with 5% OCV, 35 ps setup uncertainty | +20.5 ps at SS after 55 threshold swaps on the routed wires (-14.0 ps before them); +239.7 ps at TT, +324.4 ps at FF | met (sign-off `slack`) |
+| Hold at every corner, 10 ps uncertainty | +12.5 ps at SS, +10.7 ps at TT, +0.9 ps at FF | met (sign-off `slack`), with little margin at FF |
+| Scan shift 100 MHz on `tclk`, `scan_en` timed to every SE pin | setup +5.91 ns at SS; hold +0.9 ps at FF, the same path as in `func` | met (sign-off `slack`, shift mode) |
 | Port budgets (dispatch 650 ps in, return and FMA 500 ps in, write port 560 ps, requests and release 600 ps out) | in the SDCs at the mean clock arrival | met as constraints (sign-off `sdc`, `constrained`, `exceptions`) |
 | One single-source warp instruction every 8 cycles | 8 cycles per instruction; 8 with FMA in three cycles of four | met (sign-off `goals`, bench `test=workload`, `test=fma75`) |
-| Skew at port registers within 5% of the period, clock slew (sign-off's 60 ps at TT) | sign-off `clocks` passes, 10 of 10 items | met |
+| Skew at port registers within 5% of the period, clock slew (sign-off's 60 ps at TT) | sign-off `clocks` passes, 10 of 10 items; worst clock slew 59.3 ps at TT | met, with little margin on clock slew |
 | FMA result to write-port pins in at most 3 cycles | exactly 3 flops from each of the 542 `fma_` inputs to its `wp_` output | met (`make check_targets`) |
-| Starting utilization 50% of the area left by macros and halos | 48.1% | met (`make check_targets`, 2 points either side) |
-| SLVT at most 32% of cells | 9.4% (10,760 of 114,440) | met |
-| Static IR drop at most 3% per rail | sign-off `ir` passes; own check 1.02% on VSS | met |
-| Slew at most 320 ps | 9 pins of one net over at FF, worst 325.6 ps, in both modes | **missed** (sign-off `electrical`) |
-| About 48,000 cells | 114,440 | missed; see below |
+| Starting utilization 50% of the area left by macros and halos | 48.2% | met (`make check_targets`, 2 points either side) |
+| SLVT at most 32% of cells | 10.0% (11,536 of 115,302) | met |
+| Static IR drop at most 3% per rail | sign-off `ir` passes; own check 1.04% on VDD, 1.01% on VSS | met |
+| Slew at most 320 ps | worst 299.8 ps at SS, 284.8 ps at FF, in both modes | met (sign-off `electrical`) |
+| About 48,000 cells | 115,302 | missed; see below |
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops; every chain shifts in simulation of the final netlist | met |
-| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on build r12's netlists | met |
-| Routing, DRC, LVS | sign-off `routing`, `drc` and `lvs` pass (40,728 markers in the 16 rules that stock blocks break too, which sign-off does not judge, on 99 of 494 windows) | met |
-| B0 stepping (beat skipping) | `make b0_bench` passes 23 runs (rate and traffic in the integration notes, B0 stepping). The ECO has not been run on build r12 | open |
+| Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on build r13's netlists | met |
+| Routing, DRC, LVS | sign-off `routing`, `drc` and `lvs` pass (40,373 markers in the 15 rules that stock blocks break too, which sign-off does not judge, on 99 of 494 windows) | met |
+| B0 stepping (beat skipping) | `make b0_bench` passes 23 runs (rate and traffic in the integration notes, B0 stepping). The ECO on build r13 counts 327 cells added and 8 moved; its route, repair round, views and sign-off have not been run | open |
 
 ## Status
 
 Closed: the specification with its floorplan and clocking (`doc/`), the lane
 reference model with measured accuracy, both Murphi models (`make model`),
-the full RTL (frozen; its lanes' slot assertions hold in functional mode
-only), the self-checking testbench (twelve runs, one of which shifts the
-scan chains after traffic and then resets), coverage and mutants, the
-constraints of both modes (`scan_en` timed in shift), the flow from RTL
-to GDS on the L-shaped outline with a database after each stage, the
-project's own checks with their bad inputs, and `make signoff`, which
-counts a stepping as signed off only on SIGNOFF PASS. Build r12's own
-checks pass (scan shift through all 16 chains, four-state after reset, the
-targets, own IR drop). Its hand-off views (GDS, netlist, LEF, SPEF, each
+the full RTL (frozen; its lanes' slot assertions hold from the first reset
+on and never on state that test mode left), the self-checking testbench
+(twelve runs; the reset run shifts the scan chains once for 900 periods and
+120 times for 1 to 24 periods with operations in the lanes, each followed by
+a reset of 2 or 3 edges), coverage and mutants, the constraints of both
+modes (`scan_en` timed in shift), the flow from RTL to GDS on the L-shaped
+outline with a database after each stage, the project's own checks with
+their bad inputs, and `make signoff`, which counts a stepping as signed off
+only on SIGNOFF PASS. A0 is signed off on build r13. Build r13's own checks
+pass (scan shift through all 16 chains, four-state after reset, the
+targets, own IR drop), and `make own_check_faults` passed on it. Its
+hand-off views (GDS, netlist, LEF, SPEF, each
 mode's resolved SDC, and Liberty for both modes at the slow and fast
 corners, each from a session of its own, pin order) were built by
 `make views`; they are not committed.
 
 Open:
 
-- A0 slew: net `net2883` (64 loads, driven by `load_slew2883`, a BUFx16f
-  SLVT with no faster flavour, which the drive round already cloned once)
-  reads up to 325.6 ps at FF after the drive round's reroute. The drive
-  round judged the cloned net on estimated wires (0 nets over 300 ps in its
-  last round). The mend is a further split of that net in a repair round,
-  then the route, threshold swaps and sign-off again; it did not fit in the
-  session.
-- B0: not built on build r12, so B0 has no sign-off on the current
-  constraints, and its shift-mode models and timing are not made. Its
-  earlier SIGNOFF PASS was on build r11 and the old shift constraints.
-- No release, and `make signoff` was not run in one go: A0 takes about
-  5 h to the GDS here and B0 about 4 h 16 min more, with two sign-off runs
-  of about 25 to 50 minutes, more than a session.
-- The lanes' assertions change the synthesized netlist: 105,933 cells
-  against 106,004 from the RTL before the guard, and a guard on `scan_en`
-  alone gave 105,933 as well. The netlist is equivalent to the RTL
-  (sign-off `equiv`).
-- After shift, the internal reset goes through two flops that also hold
-  scan data, so for two `clk` edges after `test_mode` falls with `rst_n`
-  low the assertions are live on scan state. The bench's episode passes
-  because 900 shift cycles leave the lanes empty.
-- Thin margins: hold at FF +1.2 ps, setup at SS +4.8 ps. Sign-off's `rtl`
-  check rests 9 compare points on random cycles rather than a proof.
+- B0: not built on build r13, so B0 has no sign-off on the current A0
+  database or the current constraints, and its shift-mode models and timing
+  are not made. Its only SIGNOFF PASS was on build r11 and the old shift
+  constraints, and build r11 no longer stands. On build r13 the ECO ran
+  (327 cells added, 412 removed, 8 moved) and its check against the B0
+  netlist passed; its first route was killed for memory beside A0's
+  sign-off run and was started again. B0's route, repair round, views,
+  own checks and sign-off on build r13 are not finished.
+- No release, and `make signoff` was not run in one go.
+- Thin margins: hold at FF +0.9 ps, clock slew at TT 59.3 ps against 60 ps.
+  Sign-off's `rtl` check rests 11 compare points on random cycles rather
+  than a proof.
+- The drive round's margin for nets judged on estimated wires is the largest
+  routed-to-estimated slew ratio on the database (3.045 on build r13, median
+  1.07), which over-judges those nets; on build r13 it printed 80 pins as
+  left over that scaled limit, all well inside 320 ps at sign-off.
+- The bench's short scan shifts catch the assertion fault only for shifts of
+  13 to 18 periods, so a seed catches it with a probability of about 0.8
+  (52 of 64 seeds on the previous lanes file in A0, sign-off's seed
+  included). Gate-level simulation holds `scan_en` and `test_mode` at 0.
+- Hiding the assertion block from synthesis changed the netlist: 106,361
+  cells against 105,933, the same with or without the simulation-only
+  flag. The netlist is equivalent to the RTL (sign-off `equiv`).
 - The cell count is over twice the plan's 48,000 and above the 96,000-cell
   ceiling of the locked limits' comment. The size check passes it at 1.5
   times its measure. The four lanes hold about 72,000 cells; a smaller
   design needs narrower lane arithmetic and accuracy bars agreed with it.
-- Three mutants survive under A0's bars (picker `live1`, the lanes' slot
-  bit, picker `starving`); the bars pass (29 of 30, 18 of 20).
-- CI: a clean clone of commit 0949368 (the final code; only this line
-  changed after it) with an empty HOME passed (7 passed, 0 failed) in
-  15 min 20 s on an otherwise idle machine; commit b7fabec took 27 min
-  23 s beside build r12's detailed route.
+- Two mutants survive under A0's bars in build r13's sign-off run (picker
+  `live1`, the lanes' slot bit), and the run set aside a third (picker
+  `starving`), which survived earlier runs; the bars pass (29 of 30, 19 of
+  20).
+- CI: a clean clone of commit 1159aaa (the RTL, bench and flow of build
+  r13; later commits change only records, documents and `signoff/pending`)
+  with an empty HOME passed (7 passed, 0 failed) in 15 min 24 s, beside
+  build r13's detailed route.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
