@@ -72,11 +72,11 @@ were written again with the corrected script.
 These are A0's views, built from build r13 (``runs/closure_r13.rst``),
 whose whole sign-off run passes. The B0 views are built by the same rules in
 the B0 folder (``make b0_views``) from B0's own final database, the ECO on
-A0's final database. B0 has not been built on build r13, so there are no
-B0 views of it, and none with the shift-mode models. On build r11, which no
-longer stands, B0's abstract (LEF) and pin-order view were byte for byte
-A0's, as a comparison of the two files showed; its netlist, layout,
-parasitics and timing models are its own.
+A0's final database: the ECO on build r13 (``runs/b0_r13.rst``), whose
+whole sign-off run passes as well, with Liberty for both modes at both
+corners. B0's abstract (LEF) and pin-order view are byte for byte A0's, as
+a comparison of the two files of build r13 and its B0 showed; its netlist,
+layout, parasitics and timing models are its own.
 
 Pin order
 ---------
@@ -340,9 +340,9 @@ figures from a pick at cycle p of an operation with n live beats.
 A0 sustains one single-source instruction every 8 cycles whatever the masks.
 B0 picks faster when beats are inactive. On B0's RTL, ``make b0_bench``
 measures 7.519 cycles per instruction in ``test=workload`` and 7.804 in
-``test=fma75`` (the same figures as the sign-off run on B0's database of
-build r11, ``runs/b0_r11.rst``, which no longer stands). Both runs are made
-as below and differ only in the FMA results:
+``test=fma75``, the same figures as the sign-off run on B0's final database
+of build r13 (``runs/b0_r13.rst``). Both runs are made as below and differ
+only in the FMA results:
 
 - 1,140 single-source operations (none scaled), each of the six functions
   equally likely, each dispatched to a free warp chosen at random as soon as

@@ -499,6 +499,16 @@ Each run's record is the file named in the last column.
      - 0 router violations; no judged DRC marker
      - 15,766
      - closure_r13.rst
+   * - B0 on build r13, ECO, route, repair round, sign-off: SIGNOFF PASS
+     - 9ad5914 and eco/b0_rtl.patch
+     - final database, GDS, whole sign-off run
+     - +13.6
+     - 0.0
+     - +2.6 FF, +10.9 TT, +12.5 SS
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 15,754
+     - b0_r13.rst
 
 The layout picture ``layout_placed.png`` is the retimed design after detailed
 placement, and ``layout_final.png`` the routed freeze candidate with fill,

@@ -227,14 +227,5 @@ flop).
 What this build does not show
 -----------------------------
 
-- B0. The ECO ran on build r13's final database (``make b0_final`` with 14
-  threads, B0 synthesis at 4): 327 cells added, 412 removed, 8 moved, 54 of
-  750 freed cells resized for their new gates, 1,976 nets with changed
-  pins, all 12,977 scan flops on 16 chains. ``make b0_eco_check`` passed
-  (15,385 register, macro and output inputs equal B0 over 16,384 random
-  cycles). B0's first route was killed by the kernel's out-of-memory killer
-  ten minutes into its incremental pass (28.7 GB resident), beside A0's
-  sign-off run at 12 jobs and A0's views; it was started again at 12
-  threads after A0's sign-off. B0's route, repair round, views, own checks
-  and sign-off on build r13 are not finished in this record.
+- B0 is in its own record, ``runs/b0_r13.rst`` (SIGNOFF PASS).
 - ``make signoff`` in one go.

@@ -15,15 +15,15 @@ tulear_sfu,timed_endpoints,69008
 tulear_sfu,wire_length_um,710738
 tulear_sfu_b0,bench_cycles_per_instruction,7.519
 tulear_sfu_b0,bench_cycles_per_instruction_fma75,7.804
-tulear_sfu_b0,cell_area_um2,15745.5
+tulear_sfu_b0,cell_area_um2,15753.6
 tulear_sfu_b0,core_area_um2,46520.6
 tulear_sfu_b0,die_area_um2,47470.6
 tulear_sfu_b0,excepted_endpoints,0
-tulear_sfu_b0,exceptions,4
-tulear_sfu_b0,hold_slack_ns,0.00468
+tulear_sfu_b0,exceptions,3
+tulear_sfu_b0,hold_slack_ns,0.002647
 tulear_sfu_b0,period_ns,1.25
-tulear_sfu_b0,power_mw,104.162
-tulear_sfu_b0,setup_slack_ns,0.023489
-tulear_sfu_b0,synth_cells,107242
-tulear_sfu_b0,timed_endpoints,55732
-tulear_sfu_b0,wire_length_um,742038
+tulear_sfu_b0,power_mw,104.179
+tulear_sfu_b0,setup_slack_ns,0.013626
+tulear_sfu_b0,synth_cells,106481
+tulear_sfu_b0,timed_endpoints,68840
+tulear_sfu_b0,wire_length_um,735538

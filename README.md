@@ -20,8 +20,11 @@ ran with the content of commit 1159aaa's files, built by
 `build/` in one session (synthesis to GDS in 2 h 36 min), and one whole
 sign-off run on it (`signoff run signoff/tulear_sfu.toml --record -j 12`),
 which ended in **SIGNOFF PASS** for `tulear_sfu` (28 checks passed, none
-failed, `signoff/pending` empty). A0 is signed off on build r13. B0 has not
-been built on build r13, so B0 is not signed off; see Open.
+failed, `signoff/pending` empty). B0 is the ECO on build r13's final
+database (`runs/b0_r13.rst`, `make b0_final` with the same files), whose
+whole sign-off run (`signoff run signoff/tulear_sfu_b0.toml --record -j 12
+-D b0_dir=build/b0`) ended in **SIGNOFF PASS** for `tulear_sfu_b0` (29
+checks passed). Both steppings are signed off on build r13.
 
 | Target | A0, build r13 | Status |
 | --- | --- | --- |
@@ -40,7 +43,7 @@ been built on build r13, so B0 is not signed off; see Open.
 | Full scan, clock gating | 13,011 SDFH on 16 chains of 813 or 814 flops; every chain shifts in simulation of the final netlist | met |
 | Function checks (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, rtl) | pass on build r13's netlists | met |
 | Routing, DRC, LVS | sign-off `routing`, `drc` and `lvs` pass (40,373 markers in the 15 rules that stock blocks break too, which sign-off does not judge, on 99 of 494 windows) | met |
-| B0 stepping (beat skipping) | `make b0_bench` passes 23 runs (rate and traffic in the integration notes, B0 stepping). The ECO on build r13 counts 327 cells added and 8 moved; its route, repair round, views and sign-off have not been run | open |
+| B0 stepping (beat skipping) | ECO of 365 cells added or moved (limit 400); SIGNOFF PASS: setup +13.6 ps at SS, hold +2.6 ps at FF, shift setup +5.90 ns, worst slew 299.8 ps; 7.519 cycles per instruction (`test=workload`), 7.804 with FMA; `make b0_bench` passes 23 runs | met (sign-off of `tulear_sfu_b0`) |
 
 ## Status
 
@@ -54,26 +57,22 @@ a reset of 2 or 3 edges), coverage and mutants, the constraints of both
 modes (`scan_en` timed in shift), the flow from RTL to GDS on the L-shaped
 outline with a database after each stage, the project's own checks with
 their bad inputs, and `make signoff`, which counts a stepping as signed off
-only on SIGNOFF PASS. A0 is signed off on build r13. Build r13's own checks
+only on SIGNOFF PASS. A0 and B0 are signed off on build r13. Build r13's own checks
 pass (scan shift through all 16 chains, four-state after reset, the
 targets, own IR drop), and `make own_check_faults` passed on it. Its
 hand-off views (GDS, netlist, LEF, SPEF, each
 mode's resolved SDC, and Liberty for both modes at the slow and fast
 corners, each from a session of its own, pin order) were built by
-`make views`; they are not committed.
+`make views`, and B0's by `make b0_views`, whose own checks and
+`make b0_own_check_faults` pass as well; they are not committed.
 
 Open:
 
-- B0: not built on build r13, so B0 has no sign-off on the current A0
-  database or the current constraints, and its shift-mode models and timing
-  are not made. Its only SIGNOFF PASS was on build r11 and the old shift
-  constraints, and build r11 no longer stands. On build r13 the ECO ran
-  (327 cells added, 412 removed, 8 moved) and its check against the B0
-  netlist passed; its first route was killed for memory beside A0's
-  sign-off run and was started again. B0's route, repair round, views,
-  own checks and sign-off on build r13 are not finished.
-- No release, and `make signoff` was not run in one go.
-- Thin margins: hold at FF +0.9 ps, clock slew at TT 59.3 ps against 60 ps.
+- No release, and `make signoff` was not run in one go: A0 and B0 were
+  built and signed off by their own targets and sign-off runs, in one
+  session.
+- Thin margins: hold at FF +0.9 ps (A0) and +2.6 ps (B0), clock slew at
+  TT 59.3 ps against 60 ps in both.
   Sign-off's `rtl` check rests 11 compare points on random cycles rather
   than a proof.
 - The drive round's margin for nets judged on estimated wires is the largest
@@ -95,10 +94,9 @@ Open:
   `live1`, the lanes' slot bit), and the run set aside a third (picker
   `starving`), which survived earlier runs; the bars pass (29 of 30, 19 of
   20).
-- CI: a clean clone of commit 1159aaa (the RTL, bench and flow of build
-  r13; later commits change only records, documents and `signoff/pending`)
-  with an empty HOME passed (7 passed, 0 failed) in 15 min 24 s, beside
-  build r13's detailed route.
+- CI: a clean clone of commit 3fa3979 (build r13's files and A0's record;
+  later commits change only records and documents) with an empty HOME
+  passed (7 passed, 0 failed) in 10 min 7 s, beside B0's last stages.
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Running it
